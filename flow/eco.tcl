@@ -95,7 +95,11 @@ foreach end $late_ends {
   if {$launched ne ""} {
     set room [expr {min($room, [get_property $launched slack] - $skew_margin)}]
   }
-  set held [lindex [find_timing_paths -path_delay min -to $inputs -sort_by_slack] 0]
+  # The hold bound reads the functional inputs only. The scan input's hold from the chain's previous register
+  # (0.19 ns at u_queue.chosen_slot[1] in run 17's trial, which allowed no buffer against its 0.24 ns miss) is
+  # mended by this round's hold repair, with a delay cell on a net that carries no functional path.
+  set functional [lmap pin $inputs {expr {[get_property $pin lib_pin_name] in {SCD SCE} ? [continue] : $pin}}]
+  set held [lindex [find_timing_paths -path_delay min -to $functional -sort_by_slack] 0]
   if {$held ne ""} {
     set room [expr {min($room, [get_property $held slack] - $hold_margin)}]
   }
@@ -208,6 +212,10 @@ if {[file exists $out/reports/eco_rounds.txt]} {
 set summary [open $out/reports/eco_rounds.txt a]
 puts $summary $figures
 close $summary
+if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY)} {
+  puts "ECO: $::env(ECO_INPUT) measured only"
+  exit
+}
 if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && ![llength $trims] && ![llength $leaf_moves]} {
   puts "ECO: $::env(ECO_INPUT) needs no repair"
   exit
