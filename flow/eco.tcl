@@ -66,14 +66,18 @@ foreach entry $macro_clock_pins {
 # register to an early one (run 16 at global route: discard_request, clocked at 2.45 ns, to u_queue.chosen_slot at
 # 2.17 ns). A late register's clock pin gets buffers in front of it, as many as the paths that it launches and its
 # hold allow, and never past the latest register of its clock, so the clock's spread does not grow.
-set skew_margin 0.05
+# Each round lays every net again, which moved the worst slacks by 0.1 to 0.2 ns from round to round (run 17's
+# trial: reg_rdata registers with 3.5 ns of slack on the paths that they launch came up short by up to 0.115 ns in
+# one round and not the round before). The trims therefore aim at skew_margin of slack on both sides, and take
+# registers up to that slack as well as those that miss.
+set skew_margin 0.15
 set skew_most 4
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
 set late_ends {}
-foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1 -slack_max $skew_margin] {
   lappend late_ends [list [[get_property $path endpoint] instance] [get_property $path slack]]
 }
 set skew_trims [dict create]
