@@ -1292,7 +1292,7 @@ sinks, although its wires are routed again.
 Open items
 ----------
 
-These points of the RTL at commit 2a814bd, and of the layout of run 16 of
+These points of the RTL at commit 2a814bd, and of the layouts of runs 16 and 17 of
 the run records (both revisions), differ from the
 requirements, the plan or the models, or leave a hazard to software. Each
 needs a decision. A failed CMD44 or CMD45 response and a reset in the middle
@@ -1330,18 +1330,26 @@ section Rules for software), with the bench runs of ``make software-rules``.
        bench test, or a software rule in the Monal-CQE interface.
    * - Setup at the slow corner misses by 0.148 ns on 3 endpoints in run 16:
        ``u_queue.chosen_slot`` from ``discard_request`` and the execute clock
-       gate's enable.
-     - The one-cycle oldest-ready choice over 32 slots runs through a chain
-       of four-input gates of one and two drives. The ECO rounds took the
-       route's -0.490 ns to -0.148 ns, and their repair cannot split an
-       extracted net and times new cells without wire. Placement of the
-       choice logic, or a restructured choice, is the next step.
+       gate's enable. Run 17's ECO rounds (useful skew with more room) left
+       the same endpoint worst.
+     - The one-cycle oldest-ready choice runs from ``borrow_stage`` through
+       the 32-way request select, west to the age matrix and back east to
+       ``chosen_slot``, about 1.2 mm of wire, and ``chosen_slot`` launches
+       paths with 0.1 to 0.3 ns of slack itself, so useful skew cannot carry
+       the miss. Each ECO round's full route moves the worst slack by 0.1 to
+       0.25 ns either way (run 17). A restructured choice with one oldest
+       pick per request set, proved equal to the frozen RTL, moved the worst
+       paths to the banks' port A enables at -0.97 ns at global route (run
+       17's record, branch ``choice-after-matrix``). Closing needs the long
+       paths shortened together: placement of the queue's logic, or a
+       pipeline stage that the interface allows.
    * - Slews at port B data bits 10 and 12 of banks 2 and 3 (0.791 ns against
        0.595 ns at the slow corner, run 16).
      - One repeater drives each net from 600 um away in the channel. A round
        of the ECO stage now splits such nets at the centre of their far
-       loads. A fourth round by hand on run 16's layout cleared the slews; the
-       fix has not run in a clean build.
+       loads. In run 17's clean build, round 1 split them, and no later
+       round found an electrical miss on the extraction; sign-off's reading
+       of run 17 is in its run record.
    * - Clock slew of 253 ps at the typical corner on four
        ``u_dma.fetch_entry`` registers, which are also the latest
        ``core_clk`` sinks, so the spread is 0.633 ns at the slow corner (run
@@ -1349,7 +1357,8 @@ section Rules for software), with the bench runs of ``make software-rules``.
      - The clock tree stage placed their leaf buffer under the fetch clock
        gate 263 um away. A round of the ECO stage now moves a leaf buffer
        more than 200 um from its registers to their centre. The same trial
-       cleared the clock slew and brought the spread to 0.591 ns.
+       cleared the clock slew and brought the spread to 0.591 ns; run 17's
+       round 1 moved the same four leaves in its clean build.
    * - Revision B's route stage can leave an antenna net, as it did on run
        13's layout (``net28090``, ratio 314 against 200). On run 16's layout
        its antenna rounds left none.

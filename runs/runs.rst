@@ -184,3 +184,23 @@ Monal-CQE runs
      - 0 (KLayout deck), LVS clean
      - 31,706 placed, 36,558 after the tree, repairs and ECO
      - 51.7 / 60.7%
+   * - r17, clean-checkout make signoff, ECO of 4dd69d4
+     - 4dd69d4
+     - ECO (3 rounds and a measurement); sign-off not ended at the record's commit
+     - -0.136 / -0.331 ns at the ECO's measurement (extracted, slow)
+     - not measured
+     - +0.080 ns at the ECO's measurement
+     - 0
+     - 0 (route)
+     - 31,706 placed
+     - 51.7 / 60.5%
+   * - r17, branch choice-after-matrix (an oldest pick for each request set)
+     - 1a04a45
+     - global route, 7 threads
+     - -0.970 / -21.212 ns
+     - +9.912 ns
+     - +0.262 ns (slow)
+     - 0
+     - not routed
+     - 25,519 at synthesis
+     - 51.7 / 57.9%

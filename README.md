@@ -32,6 +32,14 @@ gives SIGNOFF PASS, so the design is not signed off. The misses stand in
 Closed and open. `signoff run --release` ends in SIGNOFF FAIL on both
 configurations (runs/r16_clean_checkout.rst, section Release).
 
+Run 17 is a newer `make signoff FLOW_THREADS=8` in a fresh clone, with the
+ECO stage of commit 4dd69d4 (long-net splits, clock leaf moves, more room
+for useful skew, the best measured round kept). Its stages up to the route
+repeat run 16's figures. Its ECO stage ended at -0.136 ns (-0.331 ns in all)
+on its own extraction, against run 16's -0.148 ns, with 3 electrical misses
+of its own (runs/r17_eco_rounds.rst). Its whole sign-off run had not ended
+at this commit, so the tables below stay at run 16.
+
 ## Targets and results, revision A
 
 Revision A, `NUM_CONTEXTS` = 3. Figures are from run 16 (commit f31ba4d):
@@ -104,18 +112,23 @@ ports at 3.75 ns in and 4.1 ns out. Figures are from the same run 16 (its
 
 Closed: the specification, interface and unit interfaces (doc/), the review
 table DR-1 to DR-30 with the failing runs that stand for DR-18 to DR-22, the
-rumur models of the queue protocol at the RTL's rules (`make model`), the
-frozen RTL, the self-checking testbench with sixteen runs in sign-off, its
-sweep over `NUM_CONTEXTS` 2 to 8 (`make context-sweep`, 84 of 84 when last run, at commit b809c1a), the bound
-assertions and their faulty copies (`make bind-faults`), the proofs for the
-surviving mutants (`make formal`), the bench runs for the two rules left to
-software (`make software-rules`, 14 of 14 as expected), the constraints for
-the func and shift modes, scan stitching, the clock trunks and their
-balancing, the ECO rounds with SRAM clock trims and useful skew, the GDS
-with DRC, LVS, IR drop, antenna, equivalence and gate-level simulation clean
-in sign-off, the hand-off views of both revisions (`make views`, written by
-run 16's make), and the project's scan shift, X, utilization and TopMetal2
-checks, which pass on both revisions.
+rumur models of the queue protocol at the RTL's rules (`make model`, 16 of
+16 runs as expected), the frozen RTL, the self-checking testbench with
+sixteen runs in sign-off, its sweep over `NUM_CONTEXTS` 2 to 8 (`make
+context-sweep`, 84 of 84), the bound assertions and their faulty copies
+(`make bind-faults`, 3 of 3 caught), the proofs for the surviving mutants
+(`make formal`, 6 of 6 as expected), the bench on RTL that reads one list
+entry too many (`make bench-bad`, caught), the bench runs for the two rules
+left to software (`make software-rules`, 14 of 14 as expected), the
+constraints for the func and shift modes, scan stitching, the clock trunks
+and their balancing, the ECO rounds with SRAM clock trims and useful skew,
+the GDS with DRC, LVS, IR drop, antenna, equivalence and gate-level
+simulation clean in sign-off, the hand-off views of both revisions (`make
+views`, written by run 16's make), and the project's scan shift, X,
+utilization and TopMetal2 checks, which pass on both revisions. `make
+model`, `make context-sweep`, `make bind-faults`, `make formal` and `make
+bench-bad` were last run at commit 69e95c0, whose RTL and bench are the ones
+run 17 builds (runs/r17_eco_rounds.rst).
 
 Open, for revision A (run 16):
 - setup at the slow corner, -0.148 ns on 3 endpoints: the one-cycle
@@ -132,9 +145,17 @@ Open, for revision A (run 16):
 
 A fourth ECO round with a long-net split and a leaf move, tried by hand on
 run 16's database, cleared the slews, the clock slew and the skew (0.591 ns)
-and took setup to -0.086 ns (run record, section Round 4 trial).
-`flow/eco.tcl` carries both fixes from commit 54811b1, with no clean run
-behind them yet.
+and took setup to -0.086 ns (run record, section Round 4 trial). Run 17 ran
+both fixes in a clean build: its round 1 split the two bank nets and moved
+the four clock leaves, and its rounds ended at -0.136 ns on
+`u_queue.chosen_slot[1]`, with the slew at port B data bit 9 of banks 2 and
+3 (0.61 ns against 0.595) and one fanout of 11 as new electrical misses
+(runs/r17_eco_rounds.rst). Each round's full route moves the worst slack by
+0.1 to 0.25 ns either way, and `chosen_slot` launches paths with 0.1 to 0.3
+ns of slack itself, so neither repair nor useful skew closes it. A
+restructured choice, proved equal to the frozen RTL, made the banks' port A
+enables worst at -0.97 ns at global route and was not taken (branch
+`choice-after-matrix`, same record).
 
 
 Open, for revision B (run 16): setup (-0.086 ns), the same four SRAM pin
