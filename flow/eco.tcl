@@ -353,6 +353,32 @@ repair_timing -hold -hold_margin $hold_margin
 set_input_delay {*}$axi_arrival -max $axi_input_delay $axi_inputs
 set_output_delay {*}$axi_arrival -max $axi_output_delay $axi_outputs
 
+# Nets over the fanout limit
+# The repairs can leave a net over the kit's fanout limit (run 17: wire25186 drove 3 loads up to round 2 and 11
+# after round 3), so each net that the timer reports over it gets a buffer for each eight loads, as at global route.
+# Nets that the mode holds constant, such as the scan enable tree's, are not reported and stay as built.
+source flow/split_fanout.tcl
+set_max_fanout $fanout_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_report [sta::redirect_string_end]
+set fanout_buffers 0
+foreach line [split $fanout_report \n] {
+  if {![regexp {^\s*(\S+)\s+\d+\s+\d+\s+-?\d+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$pin eq ""} {
+    error "ECO: fanout report names $name, which is not a pin"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  incr fanout_buffers [split_fanout [$net getName] $fanout_limit $fanout_split_buffer eco_fanout_${round}_[$net getId]]
+}
+puts "ECO: $fanout_buffers fanout buffers"
+
 # Legalization of the changed cells
 # Unchanged cells are locked, so that only resized and new cells move.
 set locked {}

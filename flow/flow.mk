@@ -84,7 +84,7 @@ eco: route
 	$(call flow_stage,eco,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco.odb,cp $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.odb)
 else
 eco: route
-	$(call flow_stage,eco,$(FLOW_DIR)/route.odb flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(FLOW_SDC) $(ROUTE_SETTINGS),$(FLOW_DIR)/eco.odb,bash flow/eco_rounds.sh)
+	$(call flow_stage,eco,$(FLOW_DIR)/route.odb flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/split_fanout.tcl $(FLOW_SDC) $(ROUTE_SETTINGS),$(FLOW_DIR)/eco.odb,bash flow/eco_rounds.sh)
 endif
 
 final: eco

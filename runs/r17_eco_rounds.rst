@@ -96,10 +96,14 @@ three electrical misses are new: the slew at port B data bit 9 of banks 2
 and 3 (0.61 ns against 0.595, the neighbour of the two bits that round 1
 split), and a fanout of 11 on ``wire25186``, a buffer eight of the route stage
 that drove 3 loads up to eco_2 and 11 in eco_3, over the kit's limit of 8.
-The only step of a round that removes buffers is the removal of rebuffer
-chains (``flow/rebuffer_chains.tcl``), which hangs the removed buffers' loads
-on the net that drove them, and the ECO stage has no fanout split after its
-repairs as the global route stage has.
+Which of round 3's repairs hung the loads on it was not traced (the round
+removed no rebuffer chain; its slew repair inserted 5 buffers in 18 nets).
+The ECO stage had no fanout split after its repairs, as the global route
+stage has. A later commit adds one for the nets that the timer reports over
+the limit. Run on run 17's eco_3 up to the split only, without a route, it
+put in 2 buffers and left ``wire25186`` with 2 loads; the timer reported no
+other net (the scan enable tree's nets of 9 loads are held constant in func
+mode and not reported). No routed round has run with it.
 
 Trial chain on run 16's route database
 --------------------------------------

@@ -150,7 +150,9 @@ both fixes in a clean build: its round 1 split the two bank nets and moved
 the four clock leaves, and its rounds ended at -0.136 ns on
 `u_queue.chosen_slot[1]`, with the slew at port B data bit 9 of banks 2 and
 3 (0.61 ns against 0.595) and one fanout of 11 as new electrical misses
-(runs/r17_eco_rounds.rst). Each round's full route moves the worst slack by
+(runs/r17_eco_rounds.rst); the ECO stage now also splits nets over the
+fanout limit, with no routed round behind it yet. Each round's full route
+moves the worst slack by
 0.1 to 0.25 ns either way, and `chosen_slot` launches paths with 0.1 to 0.3
 ns of slack itself, so neither repair nor useful skew closes it. A
 restructured choice, proved equal to the frozen RTL, made the banks' port A
