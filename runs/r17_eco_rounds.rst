@@ -105,6 +105,52 @@ put in 2 buffers and left ``wire25186`` with 2 loads; the timer reported no
 other net (the scan enable tree's nets of 9 loads are held constant in func
 mode and not reported). No routed round has run with it.
 
+Sign-off of run 17, revision A
+------------------------------
+
+Whole sign-off run of ``make signoff`` (``build/signoff/monal_cqe``), with
+the pending rows of run 16:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 66 s
+           fail nets: 1 nets break an antenna rule: net28512 on Metal2 at hold28030/A (ratio 377.81, at most 200.00)
+   OPEN  electrical   17 of 19 items passed, 111 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_bank3.u_macro/B_DIN[9] 0.614 ns (at most 0.5952),
+           u_bank2.u_macro/B_DIN[9] 0.6134 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: the same 2 pins
+   OPEN  slack        38 of 39 items passed, 114 s
+           fail setup/func/slow_1p08V_125C: -0.13607 ns (at least 0), discard_request$_DFF_PN0_/Q to
+           u_queue.chosen_slot[1]$_DFF_PN0_/D; 4 of 11860 endpoints miss, by 0.3311 ns in all
+   FAIL  clocks       16 of 17 items passed, 222 s
+           fail pending/*: nothing fails under the pending row monal_cqe:clocks: remove the row
+   PASS  drc          3 of 3 items passed, 1450 s
+   FAIL  record       15 of 16 items passed, 0 s
+           fail excepted_endpoints: 10348, recorded as 10346 (within 0.02)
+   SIGNOFF FAIL monal_cqe (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, electrical;
+   not applicable: frozen, rebuilt, levels, faults
+
+Every other check passes: LVS 12 of 12, routing, gate-level simulation 24 of
+24, bench 16 of 16 (26.3 s), coverage (99.23% lines, 98.36% branches),
+mutants (90% and 95%), equivalence, crossings, grid, IR drop 0.089%
+(1.07 mV), power 38.66 mW, constraints and goals. Hold is met at every
+corner and mode (+0.070 ns worst, fast). Clock slew is 116 ps worst (at
+most 150), so the clock leaf moves closed run 16's clock miss, and the
+``clocks`` check failed only on run 16's pending row. Its fanout items read
+``wire25186/X`` as 3 (at most 8), while the max fanout report of the same
+run lists it at 11.
+
+The project's checks pass: scan shift, X check, clock tree, utilization and
+TopMetal2. The clock tree script at the slow corner reads core_clk skew
+0.595 ns (insertion 1.755 to 2.350 ns) and card_clk 0.351 ns (1.728 to
+2.079 ns), SRAM lead 0.134 ns core and 0.285 ns card; typical 0.426 and
+0.265 ns, fast 0.289 and 0.185 ns.
+
+The antenna net is new: ``hold28030``, a delay cell that round 3's hold
+repair put on a long Metal2 net, whose tiny gate area gives the ratio. The
+round's own antenna check reported it after its three antenna rounds, and
+the stage's choice of database reads setup and hold only.
+
 Trial chain on run 16's route database
 --------------------------------------
 

@@ -186,14 +186,14 @@ Monal-CQE runs
      - 51.7 / 60.7%
    * - r17, clean-checkout make signoff, ECO of 4dd69d4
      - 4dd69d4
-     - ECO (3 rounds and a measurement); sign-off not ended at the record's commit
-     - -0.136 / -0.331 ns at the ECO's measurement (extracted, slow)
-     - not measured
-     - +0.080 ns at the ECO's measurement
+     - routed, ECO (3 rounds and a measurement), GDS, views, whole sign-off runs
+     - -0.136 ns / 4 endpoints in sign-off (slow)
+     - met (+9.994 ns)
+     - met (+0.070 ns)
      - 0
-     - 0 (route)
-     - 31,706 placed
-     - 51.7 / 60.5%
+     - 0 (KLayout deck), LVS clean
+     - 31,706 placed, 36,619 after the tree, repairs and ECO
+     - 51.7 / 60.8%
    * - r17, branch choice-after-matrix (an oldest pick for each request set)
      - 1a04a45
      - global route, 7 threads
