@@ -1347,9 +1347,9 @@ section Rules for software), with the bench runs of ``make software-rules``.
        0.595 ns at the slow corner, run 16).
      - One repeater drives each net from 600 um away in the channel. A round
        of the ECO stage now splits such nets at the centre of their far
-       loads. In run 17's clean build, round 1 split them, and no later
-       round found an electrical miss on the extraction; sign-off's reading
-       of run 17 is in its run record.
+       loads. In run 17's clean build, round 1 split them, and sign-off
+       found their neighbour, bit 9, over the limit instead (0.614 ns, and
+       0.640 ns after revision B's route).
    * - Clock slew of 253 ps at the typical corner on four
        ``u_dma.fetch_entry`` registers, which are also the latest
        ``core_clk`` sinks, so the spread is 0.633 ns at the slow corner (run
@@ -1358,9 +1358,10 @@ section Rules for software), with the bench runs of ``make software-rules``.
        gate 263 um away. A round of the ECO stage now moves a leaf buffer
        more than 200 um from its registers to their centre. The same trial
        cleared the clock slew and brought the spread to 0.591 ns; run 17's
-       round 1 moved the same four leaves in its clean build.
+       round 1 moved the same four leaves in its clean build, and its
+       sign-off passes clock slew (116 ps) and skew (0.595 ns).
    * - Revision B's route stage can leave an antenna net, as it did on run
-       13's layout (``net28090``, ratio 314 against 200). On run 16's layout
+       13's layout (``net28090``, ratio 314 against 200). On runs 16 and 17
        its antenna rounds left none.
      - Every cell of revision A is locked while diodes go in, so a diode for
        a gate in a full channel lands in the nearest free sites, about

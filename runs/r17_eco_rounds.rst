@@ -151,6 +151,28 @@ repair put on a long Metal2 net, whose tiny gate area gives the ratio. The
 round's own antenna check reported it after its three antenna rounds, and
 the stage's choice of database reads setup and hold only.
 
+Revision B of run 17
+--------------------
+
+The same ``make signoff`` built revision B from run 17's revision A
+database, and its sign-off run ended in SIGNOFF FAIL (27 passed; failed:
+clocks, record; open: slack, electrical). ``clocks`` failed only on run 16's
+pending row (clock slew 115 ps), and ``record`` on ``excepted_endpoints``
+(10,348 against 10,346). Setup misses by -0.136 ns on 3 endpoints (-0.276 ns
+in all): ``reg_rdata[11]`` from ``desc_wmask[32]``, where the full route
+left a ``sg13g2_nand2_2`` on 148 fF and a ``sg13g2_a221oi_1`` on 40 fF
+(1.43 ns together) on the register read select, then ``chosen_slot[1]``
+(-0.108 ns) and the execute clock gate's enable (-0.032 ns). The slews at
+bit 9 read 0.640 ns at the slow corner and also miss at the typical (0.493
+against 0.476) and fast (0.392 against 0.380) corners. The full route left
+no antenna net. Frozen 8 of 8 (8 cells added, none moved), the 3% goal
+0.022%, equivalence 5,372 of 5,372 registers and 181 of 181 outputs, AXI at
++0.210 ns in and +1.004 ns out against the revision B budgets (flow's final
+report), hold +0.068 ns, DRC 0, LVS 12 of 12, IR 0.089%, power 38.68 mW.
+The project's checks pass, the clock tree script with core_clk skew
+0.591 ns and card_clk 0.361 ns at the slow corner, and the floorplan check
+with the PHY edge north.
+
 Trial chain on run 16's route database
 --------------------------------------
 
