@@ -1360,6 +1360,11 @@ section Rules for software), with the bench runs of ``make software-rules``.
        cleared the clock slew and brought the spread to 0.591 ns; run 17's
        round 1 moved the same four leaves in its clean build, and its
        sign-off passes clock slew (116 ps) and skew (0.595 ns).
+   * - One antenna net in run 17's revision A: ``net28512`` on Metal2 at
+       the hold delay cell ``hold28030`` (ratio 377.81 against 200).
+     - The third ECO round's hold repair put the delay cell on a long
+       Metal2 net, and its antenna rounds left it. The ECO stage chooses its
+       database by setup and hold and reads no antenna figure.
    * - Revision B's route stage can leave an antenna net, as it did on run
        13's layout (``net28090``, ratio 314 against 200). On runs 16 and 17
        its antenna rounds left none.
