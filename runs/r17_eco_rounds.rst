@@ -173,6 +173,16 @@ The project's checks pass, the clock tree script with core_clk skew
 0.591 ns and card_clk 0.361 ns at the slow corner, and the floorplan check
 with the PHY edge north.
 
+Records
+-------
+
+With the pending rows brought to run 17 (commits 1ddc22e and 508e07e),
+``signoff run --record`` on run 17's build, each with its own ``--out``,
+wrote ``runs/signoff.csv``: revision A SIGNOFF OPEN (26 passed; open:
+antenna, slack, electrical), revision B SIGNOFF OPEN (28 passed; open:
+slack, electrical). ``signoff run --release`` was not run on run 17; it
+fails on any open item.
+
 Trial chain on run 16's route database
 --------------------------------------
 

@@ -14,17 +14,17 @@ monal_cqe,synth_cells,23579
 monal_cqe,timed_endpoints,33105
 monal_cqe,wire_length_um,3.3174e+06
 monal_cqe_revb,bench_dat_mbps,84.93
-monal_cqe_revb,cell_area_um2,685502
+monal_cqe_revb,cell_area_um2,686507
 monal_cqe_revb,core_area_um2,2.86949e+06
 monal_cqe_revb,die_area_um2,3.01629e+06
-monal_cqe_revb,eco_cells_pct,0.0218705
-monal_cqe_revb,excepted_endpoints,10346
+monal_cqe_revb,eco_cells_pct,0.0218317
+monal_cqe_revb,excepted_endpoints,10348
 monal_cqe_revb,exceptions,16
-monal_cqe_revb,hold_slack_ns,0.081327
+monal_cqe_revb,hold_slack_ns,0.067699
 monal_cqe_revb,max_delays_ns,57.5
 monal_cqe_revb,period_ns,7.5
-monal_cqe_revb,power_mw,38.3524
-monal_cqe_revb,setup_slack_ns,-0.085755
+monal_cqe_revb,power_mw,38.6783
+monal_cqe_revb,setup_slack_ns,-0.13581
 monal_cqe_revb,synth_cells,23579
-monal_cqe_revb,timed_endpoints,33104
-monal_cqe_revb,wire_length_um,3.35376e+06
+monal_cqe_revb,timed_endpoints,33105
+monal_cqe_revb,wire_length_um,3.35186e+06
