@@ -28,8 +28,11 @@ runs/r16_clean_checkout.rst), and the ECO stage of 4dd69d4 adds long-net
 splits, clock leaf moves, more room for useful skew and the choice of the
 best measured round. The later commits add a fanout split to the ECO
 rounds, which has no routed round behind it, and bring the pending rows to
-run 17. Neither revision gives SIGNOFF PASS, so the design is not signed
-off. The misses stand in `signoff/pending` with their figures and causes,
+run 17. With those rows, `signoff run --record` on run 17's build ends in
+SIGNOFF OPEN for both revisions (revision A open on antenna, slack and
+electrical; revision B on slack and electrical) and wrote
+`runs/signoff.csv`. Neither revision gives SIGNOFF PASS, so the design is
+not signed off. The misses stand in `signoff/pending` with their figures and causes,
 and in the list under Closed and open.
 
 ## Targets and results, revision A
