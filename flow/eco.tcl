@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 
 # Parasitics of the routed layout, from flow/eco_extract.tcl
+# The placement estimate comes first and the extraction then replaces it on every net. A net that a repair changes
+# (a buffer's two halves, a swapped or moved pin) loses its extracted parasitics, and the resizer estimates it
+# again from placement. Without the estimate such a net had no parasitics at all (EST-0027, wire load models,
+# which the kit has none of): a split net read as its pin loads alone, so that the repairs read too fast, and run 17's
+# rounds measured 0.1 to 0.25 ns worse once routed than their repairs had read.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_INPUT)_$corner.spef
 }
@@ -202,8 +208,9 @@ set hold_wns [expr {[sta::worst_slack_cmd min] * 1e9}]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
-set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d core_lead %.3f card_lead %.3f trims %d skew_trims %d splits %d leaf_moves %d" \
-  $round $::env(ECO_INPUT) $setup_wns $setup_tns $hold_wns $electrical \
+set antennas [check_antennas]
+set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f trims %d skew_trims %d splits %d leaf_moves %d" \
+  $round $::env(ECO_INPUT) $setup_wns $setup_tns $hold_wns $electrical $antennas \
   [dict get $worst_lead core_clk] [dict get $worst_lead card_clk] [llength $trims] [dict size $skew_trims] \
   [dict size $splits] [llength $leaf_moves]]
 puts "ECO $figures"
@@ -220,7 +227,7 @@ if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY)} {
   puts "ECO: $::env(ECO_INPUT) measured only"
   exit
 }
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && ![llength $trims] && ![llength $leaf_moves]} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $antennas == 0 && ![llength $trims] && ![llength $leaf_moves]} {
   puts "ECO: $::env(ECO_INPUT) needs no repair"
   exit
 }
@@ -230,7 +237,8 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && ![llength $trims] &
 if {$previous ne ""} {
   array set before [lrange $previous 2 end]
   if {$setup_wns <= $before(setup_wns) + 0.005 && $setup_tns <= $before(setup_tns) + 0.005 &&
-      $hold_wns <= $before(hold_wns) + 0.005 && $electrical >= $before(electrical) && [llength $trims] >= $before(trims)} {
+      $hold_wns <= $before(hold_wns) + 0.005 && $electrical >= $before(electrical) && [llength $trims] >= $before(trims) &&
+      (![info exists before(antennas)] || $antennas >= $before(antennas))} {
     puts "ECO: round [expr {$round - 1}] gained nothing"
     exit
   }
@@ -396,43 +404,82 @@ foreach inst $locked {
 }
 
 # Nets to route again
-# The global route of the changed nets is mended first. Then every signal net loses its detailed wires and keeps
-# its global route, and the router lays the whole block again. With the wires destroyed first, the global route
-# stopped with GRT-0232 (run 12).
-# An incremental detailed route, which keeps the wires of unchanged nets, ripped up clock trunk nets near the edits
-# and left some of them open (runs 10 and 11: eight trunk nets open, one with the trunk rule held off while it
-# routed). A full detailed route from the kept global route gives the trunks their rule back as the route stage does.
+# The round routes incrementally: the router keeps the wires of every net that the round left alone. The global
+# route's incremental end lays the changed nets again and takes their detailed wires off; any changed net that
+# still has wires loses them here. With every net laid again in each round (runs 12 to 17), a round moved the
+# worst slacks by 0.1 to 0.25 ns from what its repairs had read, and a round took 35 minutes of detailed routing.
+# The clock trunk nets are the exception. Given their wires, the incremental route lays all 28 again and left five
+# of them open, with Metal4 and Metal5 minimum-area markers at their pins (run 18's trial on run 17's route, as in
+# runs 10 and 11). Without wires, it lays them from their global route with their rule, as the route stage does,
+# and they came out whole (same trial: sign-off's routing check passed). So the trunks lose their wires before
+# each detailed route of the round. FLOW_ECO_FULL_ROUTE = 1 lays every net again instead.
+set full_route [expr {[info exists ::env(FLOW_ECO_FULL_ROUTE)] && $::env(FLOW_ECO_FULL_ROUTE)}]
 set changed 0
+set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set changed_insts $name 1
     incr changed
   }
 }
 global_route -end_incremental
+proc touched {net} {
+  global connections changed_insts
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set rerouted 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
+    continue
+  }
+  if {$full_route || [touched $net]} {
+    incr rerouted
+  } else {
+    incr kept
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "ECO: $changed cells new, resized or moved; $rerouted nets to route again"
+puts "ECO: $changed cells new, resized or moved; $rerouted nets to route again, $kept kept"
+
+proc trunk_wires_off {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "ECO: $count trunk nets to route again"
+}
 
 # Detailed routing
 filler_placement $fill_cells
 global_connect
 set route_arguments [list -output_drc $out/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1]
+trunk_wires_off
 detailed_route {*}$route_arguments
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   filler_placement $fill_cells
   global_connect
+  trunk_wires_off
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $out/reports/$::env(ECO_OUTPUT)_antennas.txt

@@ -1,15 +1,15 @@
 #!/bin/bash
 # ECO rounds on the routed database: each extracts its input, and repairs and routes it again unless it needs no
 # repair or the last round gained nothing (flow/eco.tcl decides). The last round's output is extracted and measured
-# too, and eco.odb is the measured database with the best setup slack among those that meet hold (any, if none
-# does), the later one on a tie. A full detailed route lays every net again, so a round can come out worse than its
-# input (run 17's trial: sizing alone read -0.113 ns on route's extraction, and -0.350 ns once routed).
+# too, and eco.odb is the measured database with the best setup slack among those that meet hold and have no
+# antenna violation (those that meet hold, or any, if none does), the later one on a tie. A round can still come
+# out worse than its input, since its new nets are timed on estimates until the next extraction.
 set -euo pipefail
 openroad_run() {
   flock "$FLOW_DIR/openroad.lock" openroad -no_init -no_splash -exit -threads "$FLOW_THREADS" "$@"
 }
 
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-5}
 buffering=${ECO_BUFFERING:-1}
 input=route
 rm -f "$FLOW_DIR/reports/eco_rounds.txt" "$FLOW_DIR"/eco_[0-9]*.odb
@@ -30,7 +30,7 @@ done
 # The best measured database
 best=$(awk '$1 == "round" {
     for (i = 1; i < NF; i += 2) value[$i] = $(i + 1)
-    held = value["hold_wns"] >= 0 ? 1 : 0
+    held = (value["hold_wns"] >= 0 ? 2 : 0) + (value["antennas"] == 0 ? 1 : 0)
     if (best == "" || held > best_held || (held == best_held && value["setup_wns"] >= best_wns)) {
       best = value["input"]; best_held = held; best_wns = value["setup_wns"]
     }

@@ -73,11 +73,11 @@ global_route: repair_shift
 route: global_route
 	$(call flow_stage,route,$(FLOW_DIR)/global_route.odb flow/route.tcl $(ROUTE_SETTINGS),$(FLOW_DIR)/route.odb,$(OPENROAD) flow/route.tcl)
 
-# ECO rounds on the routed database: repair on the extracted layout, then a full detailed route from the kept global
-# route (flow/eco.tcl says why not an incremental one), round after round (flow/eco_rounds.sh). FLOW_ECO = 0 takes
-# the routed database as it is.
+# ECO rounds on the routed database: repair on the extracted layout, then an incremental detailed route that keeps
+# the wires of unchanged nets (flow/eco.tcl), round after round (flow/eco_rounds.sh). FLOW_ECO = 0 takes the routed
+# database as it is.
 FLOW_ECO ?= 1
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 export ECO_ROUNDS
 ifeq ($(FLOW_ECO),0)
 eco: route
