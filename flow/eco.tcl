@@ -10,12 +10,6 @@ set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 
 # Parasitics of the routed layout, from flow/eco_extract.tcl
-# The placement estimate comes first and the extraction then replaces it on every net. A net that a repair changes
-# (a buffer's two halves, a swapped or moved pin) loses its extracted parasitics, and the resizer estimates it
-# again from placement. Without the estimate such a net had no parasitics at all (EST-0027, wire load models,
-# which the kit has none of): a split net read as its pin loads alone, so that the repairs read too fast, and run 17's
-# rounds measured 0.1 to 0.25 ns worse once routed than their repairs had read.
-estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_INPUT)_$corner.spef
 }
@@ -276,6 +270,18 @@ foreach {layer adjustment} $route_adjustment {
 }
 remove_fillers
 global_route -start_incremental
+
+# Parasitics for the repairs
+# The placement estimate comes first and the extraction then replaces it on every net. A net that a repair changes
+# (a buffer's two halves, a swapped or moved pin) loses its extracted parasitics, and the resizer estimates it
+# again from placement. Without the estimate such a net had no parasitics at all (EST-0027, wire load models,
+# which the kit has none of): a split net read as its pin loads alone, so that the repairs read too fast, and run 17's
+# rounds measured 0.1 to 0.25 ns worse once routed than their repairs had read. The estimate follows the removal of
+# the filler, which the resizer would otherwise take for an edit that it has not seen (EST-0104).
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $out/$::env(ECO_INPUT)_$corner.spef
+}
 
 # SRAM clock trims
 foreach trim $trims {
