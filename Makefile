@@ -34,7 +34,7 @@ bench-bad:
 review-tests:
 	bash tb/review_tests.sh $(BUILD)/review-tests
 
-# Runs for the two rules left to software, each followed (must pass) and broken (must be flagged); outside CI, as
+# Runs for the rules left to software, each followed (must pass) and broken (must be flagged); outside CI, as
 # they are not in design.json's bench list (tb/software_rules.sh lists them)
 .PHONY: software-rules
 software-rules:

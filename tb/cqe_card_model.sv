@@ -58,6 +58,7 @@ module cqe_card_model
   int receive_count;
   bit [47:0] receive_bits;
   bit receive_released;
+  bit receive_overlap;
   int unsigned receive_epoch;
   realtime receive_start_time;
   longint receive_start_clock;
@@ -495,6 +496,7 @@ module cqe_card_model
         receive_count = 1;
         receive_bits = 0;
         receive_released = 0;
+        receive_overlap = 0;
         receive_epoch = reset_epoch;
         receive_start_time = $realtime;
         receive_start_clock = clock_count;
@@ -502,6 +504,13 @@ module cqe_card_model
       return;
     end
     if (!phy_cmd_oe) receive_released = 1;
+
+    // The card counts a frame that the host dropped to its 48th clock, so a start bit in that time is misread
+    if (phy_cmd_oe && !line && receive_released && !receive_overlap) begin
+      protocol_error("command start bit while the card still counted a cut command frame");
+      receive_overlap = 1;
+    end
+
     receive_bits = {receive_bits[46:0], line};
     receive_count++;
     if (receive_count < 48) return;

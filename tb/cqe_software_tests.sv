@@ -257,10 +257,151 @@ package cqe_software_tests;
       spread_tasks(name);
     endtask
 
+    // Start of the next command frame on the card
+    task poll_start(input string what, output longint start_clock);
+      realtime deadline;
+      deadline = $realtime + 50us;
+      while (card_receiving && $realtime < deadline) card_cycles(1);
+      while (!card_receiving && $realtime < deadline) card_cycles(1);
+      start_clock = card_clock_count;
+      if (!card_receiving) fail($sformatf("%s: no poll reached the card", what));
+    endtask
+
+    // Software's wait for a direct command to end
+    task direct_idle_wait(input string what);
+      bit [31:0] value;
+      realtime deadline;
+      deadline = $realtime + 50us;
+      do begin
+        read_register(REG_STATUS, value);
+        if (!value[STATUS_DIRECT_BUSY]) return;
+        core_cycles(10);
+      end while ($realtime < deadline);
+      fail($sformatf("%s: DIRECT_BUSY still set after 50 us", what));
+    endtask
+
+    // Rule 3: no card reset alone while DIRECT_BUSY is set. A direct command that waits for the command channel
+    // stays pending across a card reset and goes out soon after the release, into the rest of a response that the
+    // reset cut or into a command frame that the card still counts. The runs write a direct CMD13 while a queue
+    // poll holds the channel. As the rule says, software waits for DIRECT_BUSY to clear, and the reset then cuts
+    // the next poll at the same place. With +skip_rule=1 it cuts the poll that the CMD13 waits behind.
+    task direct_idle(input bit cut_response);
+      localparam int HELD = 3;
+      localparam int CUT_CLOCK = 12;
+      int held [HELD];
+      int first;
+      int poll;
+      int sent;
+      longint frame_clock;
+      longint end_clock;
+      bit [31:0] argument;
+      bit [31:0] value;
+      bit [31:0] status;
+      bit [31:0] done;
+      realtime released;
+      realtime wait_time;
+      realtime deadline;
+      string name;
+      name = cut_response ? "card reset in a poll response" : "card reset in a poll command";
+      argument = {card_address, 16'h0};
+      wait_time = RESET_WAIT_CLOCKS * card_period * 1ns;
+
+      // Tasks that the card never reports ready, so the queue keeps polling
+      set_poll(32'h40);
+      foreach (held[i]) begin
+        held[i] = next_free_slot();
+        card_ready_delay_task[held[i]] = 1000000;
+        submit(held[i], options(i != 1, 2));
+        ring(32'h1 << held[i]);
+      end
+      foreach (held[i]) require_queued(held[i], 50us, name);
+      for (deadline = $realtime + 50us; $countones(card_queue_mask) < HELD && $realtime < deadline; ) core_cycles(10);
+
+      // Direct CMD13 written once a poll has started
+      write_register(REG_IRQ_STATUS, 32'h1 << IRQ_DIRECT_DONE);
+      write_register(REG_DIRECT_ARGUMENT, argument);
+      poll_start(name, frame_clock);
+      first = card_commands.size();
+      write_register(REG_DIRECT_COMMAND, (RESPONSE_R1 << 8) | 13);
+      read_register(REG_STATUS, value);
+      if (!value[STATUS_DIRECT_BUSY]) fail($sformatf("%s: DIRECT_BUSY not set after the write", name));
+
+      // The rule
+      if (skip_rule) begin
+        note($sformatf("%s: card reset with the direct CMD13 still waiting (rule broken)", name));
+      end else begin
+        direct_idle_wait(name);
+        read_register(REG_DIRECT_STATUS, status);
+        if (status != 0) fail($sformatf("%s: the direct CMD13 ends with DIRECT_STATUS 0x%02h", name, status));
+        if (find_exact_command(first, 13, argument) < 0) fail($sformatf("%s: DIRECT_BUSY cleared, but the direct CMD13 never reached the card", name));
+        note($sformatf("%s: software waits for DIRECT_BUSY to clear, and the reset cuts the next poll", name));
+        poll_start(name, frame_clock);
+      end
+      poll = card_commands.size();
+
+      // The reset, at bit 8 of the poll's R1 or at clock 12 of the poll command
+      if (cut_response) begin
+        for (deadline = $realtime + 20us; card_commands.size() == poll && $realtime < deadline; ) card_cycles(1);
+        end_clock = card_clock_count;
+        while (card_clock_count < end_clock + 2 + 8) card_cycles(1);
+        if (!card_transmitting) fail($sformatf("%s: the card sends no response at the reset, so the case is not reached", name));
+      end else begin
+        while (card_clock_count < frame_clock + CUT_CLOCK) card_cycles(1);
+        if (!card_receiving || card_commands.size() != poll) fail($sformatf("%s: the poll is not on CMD at the reset, so the case is not reached", name));
+      end
+      if (skip_rule && find_exact_command(first, 13, argument) >= 0) fail($sformatf("%s: the direct CMD13 reached the card before the reset, so the case is not reached", name));
+      #(1.1ns);
+      note($sformatf("%s: the reset comes at clock %0d %s, with %s", name, card_clock_count - (cut_response ? end_clock : frame_clock),
+                     cut_response ? string'("after the poll's end bit, in its R1") : string'("of the poll's command frame"),
+                     skip_rule ? string'("the direct CMD13 waiting") : string'("no direct command outstanding")));
+      pulse_reset(1'b0, 1'b1, RESET_LENGTH);
+      released = $realtime;
+
+      // Software reads RECOVERY and waits as rule 2 says, and only a waiting direct command may go out meanwhile
+      read_register(REG_STATUS, value);
+      if (!value[STATUS_RECOVERY]) fail($sformatf("%s: RECOVERY not set after the reset", name));
+      if (cut_response && !card_transmitting) fail($sformatf("%s: the card no longer drives CMD after the release, so the case is not reached", name));
+      if (!cut_response && !card_receiving) fail($sformatf("%s: the card no longer counts the cut poll after the release, so the case is not reached", name));
+      check_silence(released, wait_time, name, skip_rule ? 13 : -1, argument);
+      direct_idle_wait(name);
+      read_register(REG_DIRECT_STATUS, status);
+      if (skip_rule) begin
+        sent = find_exact_command(first, 13, argument);
+        if (sent >= 0) begin
+          note($sformatf("%s: the waiting CMD13 starts %0.2f us after the release and ends with DIRECT_STATUS 0x%02h",
+                         name, micro(card_commands[sent].start_time - released), status));
+        end else begin
+          note($sformatf("%s: the card never took the waiting CMD13 as a command, and it ends with DIRECT_STATUS 0x%02h", name, status));
+        end
+      end
+
+      // Recovery: CMD12, then a whole-queue discard
+      direct(12, RESPONSE_R1B, 32'h0, 32'h0, value, 2ms);
+      configure();
+      direct(48, RESPONSE_R1B, 32'h1, 32'h0, value);
+      if (card_queue_mask != 0) fail($sformatf("%s: the card still holds tasks 0x%08h after the recovery", name, card_queue_mask));
+
+      // The held slots end with error 9
+      for (deadline = $realtime + 20us; live_count() > 0 && $realtime < deadline; ) begin
+        service(done);
+        core_cycles(10);
+      end
+      if (live_count() > 0) report_hang($sformatf("%s: slots not ended after the reset", name));
+      wait_axi_idle();
+      foreach (held[i]) card_ready_delay_task[held[i]] = 0;
+      write_register(REG_IRQ_STATUS, 32'hF);
+      enable_queue(name);
+      check_no_phantoms(name);
+
+      // Normal queued traffic
+      set_poll(32'h40);
+      spread_tasks(name);
+    endtask
+
     task run(input string name);
       case (name)
         "sw_failed_pair_discard_cmd44", "sw_failed_pair_discard_cmd45", "sw_reset_wait_core", "sw_reset_wait_card",
-        "sw_reset_wait_ident_core", "sw_reset_wait_ident_card": begin
+        "sw_reset_wait_ident_core", "sw_reset_wait_ident_card", "sw_direct_idle_response", "sw_direct_idle_command": begin
           note($sformatf("test %s, %0d contexts, %s", name, CONTEXTS, skip_rule ? string'("rule broken (+skip_rule)") : string'("rule followed")));
           power_up();
           case (name)
@@ -269,6 +410,8 @@ package cqe_software_tests;
             "sw_reset_wait_core": reset_wait(1'b1, 1'b0);
             "sw_reset_wait_card": reset_wait(1'b0, 1'b0);
             "sw_reset_wait_ident_core": reset_wait(1'b1, 1'b1);
+            "sw_direct_idle_response": direct_idle(1'b1);
+            "sw_direct_idle_command": direct_idle(1'b0);
             default: reset_wait(1'b0, 1'b1);
           endcase
           finish_checks();

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bench runs for the two rules that the block leaves to software (Monal-CQE integration notes, section Rules for
+# Bench runs for the rules that the block leaves to software (Monal-CQE integration notes, section Rules for
 # software): each run once as software follows the rule, where it must pass, and once with +skip_rule=1, where
 # software breaks the rule and the card model must flag the fault that the rule prevents.
 #
@@ -18,6 +18,7 @@ out=${1:-build/software-rules}
 # The +wait_us runs wait 200 clocks, as the rule first stated, which is short at the R2 bound and during
 # identification.
 collision="command start bit while a response was due"
+overlap="command start bit while the card still counted a cut command frame"
 runs=(
   "sw_failed_pair_discard_cmd44|-|pass"
   "sw_failed_pair_discard_cmd44|+skip_rule=1|fail|which is already queued"
@@ -33,6 +34,10 @@ runs=(
   "sw_reset_wait_ident_card|-|pass"
   "sw_reset_wait_ident_card|+wait_us=4|fail|$collision"
   "sw_reset_wait_ident_card|+skip_rule=1|fail|$collision"
+  "sw_direct_idle_response|-|pass"
+  "sw_direct_idle_response|+skip_rule=1|fail|$collision"
+  "sw_direct_idle_command|-|pass"
+  "sw_direct_idle_command|+skip_rule=1|fail|$overlap"
 )
 
 # Build
