@@ -104,13 +104,16 @@ release, and recovery can be left only once it has cleared.
 Rules for software
 ------------------
 
-The Monal-CQE interface, section Rules for software, states two rules that
+The Monal-CQE interface, section Rules for software, states three rules that
 the block leaves to its driver. Software must discard the task ID of a slot
 whose CMD44 or CMD45 response failed with a direct single-task CMD48 before
 it rings that slot again, and after either reset it must wait 208 card
 clocks (533 us while ``IDENT_MODE`` is set, 4.2 us otherwise) before its
-first direct command. ``make software-rules`` (``tb/software_rules.sh``) runs
-each rule once as software follows it and once as software breaks it.
+first direct command. It asserts ``card_rst_n`` alone only while
+``STATUS.DIRECT_BUSY`` is clear, because a direct command that waits across
+a card reset goes out soon after the release. ``make software-rules``
+(``tb/software_rules.sh``) runs each rule once as software follows it and
+once as software breaks it.
 
 Register port and interrupt
 ---------------------------

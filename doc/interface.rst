@@ -778,7 +778,7 @@ whole-queue CMD48, or resets the card with ``PHY_RESET``, then writes
 Rules for software
 ------------------
 
-Two hazards are left to the driver:
+Three hazards are left to the driver:
 
 - A slot whose CMD44 or CMD45 response failed ends with error 1, and the card
   may still hold its task. Before that slot is rung again, software must
@@ -792,14 +792,34 @@ Two hazards are left to the driver:
   identification. After a card reset alone in command-queue mode it is
   4.2 us. Software then sends CMD12 and a whole-queue CMD48, or resets the
   card with ``PHY_RESET``.
+- A direct command that has not yet entered the command channel when
+  ``card_rst_n`` is asserted alone is kept, and it goes out about 16 card
+  clocks after the release, whatever the card is doing. If the reset cut a
+  response, the card may still be driving CMD. If it cut a command frame, the
+  card is still counting the clocks of that frame and misreads the new
+  command. Software must assert ``card_rst_n`` only while
+  ``STATUS.DIRECT_BUSY`` is clear, and it writes no ``DIRECT_COMMAND`` from
+  that read until the wait of the second rule has passed. Software cannot
+  tell a waiting command from one already on the line, which the reset ends
+  with ``TIMEOUT``, so ``DIRECT_BUSY`` is the bit to read. A core reset drops
+  a waiting direct command and needs no such care.
 
 The bench runs of ``make software-rules`` cover a failed CMD44 and a failed
 CMD45 response, and for each reset one inside an R1 in command-queue mode and
 one right after the end bit of CMD2 with the R2 starting 64 clocks late,
-which is the bound. Where software follows a rule the runs pass, and where it
-breaks one the card model flags it. A wait of 200 clocks, as the rule first
-stated, is flagged at the bound, and so is a wait of 4 us after a card reset
-alone during identification.
+which is the bound. For the third rule, a direct CMD13 is written while a
+queue poll holds the command channel, and a card reset alone comes either 10
+clocks after the poll's end bit, inside its R1, or at clock 12 of the poll's
+own frame. In the runs that follow it, software first waits for
+``DIRECT_BUSY`` to clear, and the reset then cuts the next poll at the same
+place. Where software follows a rule the runs pass, and where it breaks one
+the card model flags it. A wait of 200 clocks, as the rule first stated, is
+flagged at the bound, and so is a wait of 4 us after a card reset alone
+during identification. When the third rule is broken, the waiting CMD13
+starts about 16 card clocks after the release. In the bench, one sent into
+the rest of the R1 ends with no error bit in ``DIRECT_STATUS``, so software
+cannot see the collision afterwards, and one sent into the cut frame ends
+with ``TIMEOUT``.
 
 The engine sends no CMD45 after a failed CMD44 response, so the discard of
 the first rule is then the next command after CMD44. The runs use a card that

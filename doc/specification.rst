@@ -1298,6 +1298,9 @@ requirements, the plan or the models, or leave a hazard to software. Each
 needs a decision. A failed CMD44 or CMD45 response and a reset in the middle
 of a response are settled as rules for software (Monal-CQE interface,
 section Rules for software), with the bench runs of ``make software-rules``.
+So is a direct command left waiting across a card reset alone, which
+software avoids by asserting ``card_rst_n`` only while ``DIRECT_BUSY`` is
+clear.
 
 .. list-table::
    :header-rows: 1
@@ -1314,14 +1317,6 @@ section Rules for software), with the bench runs of ``make software-rules``.
        bench list (``make bench-misses``, ``make review-tests``). Either the
        queue holds the commit while a CMD48 waits, or the interface states
        the weaker promise.
-   * - A direct command written before a ``card_rst_n`` pulse and not yet
-       sent goes out about 16 card clocks after the release, whatever the
-       card is doing.
-     - If the reset cut short a response, the card may still drive CMD. If
-       it cut the host's own command, the card is still counting the clocks
-       of that frame and misreads the next one. The bench run
-       ``reset_both`` holds a card-only reset until CMD is idle when a direct
-       command waits, so neither case is exercised.
    * - DR-18, DR-19, DR-20 and DR-22 of the Monal-CQE design review: a failed
        CMD46, CMD47 or CMD44 response, a CMD48 that waits for a staged
        context to drain, and a draining read context that lets a younger
