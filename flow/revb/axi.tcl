@@ -18,7 +18,9 @@ set report [open $revb_dir/reports/axi.txt w]
 
 # Parasitics of revision A's extraction
 # The AXI nets kept their wires. The PHY chains are annotated with their revision A wires or none, so their
-# paths are not judged here.
+# paths are not judged here. The placement estimate under the extraction serves the nets that the repair changes
+# (flow/eco.tcl says why).
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $reva_dir/final_$corner.spef
 }

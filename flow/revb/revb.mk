@@ -37,9 +37,9 @@ revb-pins:
 revb-axi: revb-pins
 	$(call revb_stage,axi,$(REVB_DIR)/pins.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/revb/axi.tcl $(REVB_SDC) $(REVB_SETTINGS),$(REVB_DIR)/axi.odb,$(REVB_OPENROAD) flow/revb/axi.tcl)
 
-# Full detailed route from the kept global route, then antenna rounds
+# Incremental detailed route of the nets that differ from revision A's routed database, then antenna rounds
 revb-route: revb-axi
-	$(call revb_stage,route,$(REVB_DIR)/axi.odb flow/revb/route.tcl $(REVB_SETTINGS),$(REVB_DIR)/route.odb,$(REVB_OPENROAD) flow/revb/route.tcl)
+	$(call revb_stage,route,$(REVB_DIR)/axi.odb $(FLOW_DIR)/final.odb flow/revb/route.tcl $(REVB_SETTINGS),$(REVB_DIR)/route.odb,$(REVB_OPENROAD) flow/revb/route.tcl)
 
 revb-final: revb-route
 	$(call revb_stage,final,$(REVB_DIR)/route.odb flow/revb/final.tcl flow/report.tcl $(REVB_SDC) $(REVB_SETTINGS),$(REVB_DIR)/final.odb,QT_QPA_PLATFORM=offscreen $(REVB_OPENROAD) flow/revb/final.tcl)

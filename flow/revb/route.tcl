@@ -9,27 +9,79 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Nets to route
-# Every signal net loses its detailed wires and keeps its global route, and the router lays the whole block
-# again, as revision A's ECO stage does. An incremental detailed route kept the unchanged wires but broke clock
-# trunk nets there. Cells do not move, so the clock tree keeps its cells and places, and the trunks get their rule
-# back as in the route stage.
+# The route is incremental, as in revision A's ECO rounds: a net keeps its wires if its pins, their cells and its
+# ports are as in revision A's routed database, and every other net is laid again. Laying every net again (runs 16 and 17)
+# moved revision A's own paths: run 17's full route left reg_rdata[11] at -0.136 ns from a nand2_2 on 148 fF,
+# a path that revision B did not touch. The clock trunk nets lose their wires before each detailed route and are
+# laid from their global route with their rule (flow/eco.tcl says why). Cells do not move, so the clock tree keeps
+# its cells and places.
+set reva_db [odb::dbDatabase_create]
+odb::read_db $reva_db $reva_dir/final.odb
+set reva_block [[$reva_db getChip] getBlock]
+proc net_pins {net} {
+  concat [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
+    [lsort [lmap bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+}
+set reva_cells [dict create]
+foreach inst [$reva_block getInsts] {
+  dict set reva_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $reva_cells $name] || [dict get $reva_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set changed_cells $name 1
+  }
+}
 set rerouted 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set reva_net [$reva_block findNet [$net getName]]
+  set touched [expr {$reva_net eq "NULL" || [net_pins $reva_net] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} {
+      break
+    }
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
+    incr kept
+    continue
+  }
+  incr rerouted
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "$rerouted nets to route again"
+odb::dbDatabase_destroy $reva_db
+puts "[dict size $changed_cells] cells new or changed; $rerouted nets to route again, $kept kept"
+
+proc trunk_wires_off {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "$count trunk nets to route again"
+}
 
 # Detailed routing
 filler_placement $fill_cells
 global_connect
 set route_arguments [list -output_drc $revb_dir/reports/route_drc.rpt -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1]
+trunk_wires_off
 detailed_route {*}$route_arguments
 
 # Antennas
@@ -40,6 +92,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   with_unchanged_locked [cell_places] {repair_antennas $antenna_cell -ratio_margin $antenna_margin}
   filler_placement $fill_cells
   global_connect
+  trunk_wires_off
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $revb_dir/reports/route_antennas.txt
