@@ -66,11 +66,10 @@ foreach entry $macro_clock_pins {
 # register to an early one (run 16 at global route: discard_request, clocked at 2.45 ns, to u_queue.chosen_slot at
 # 2.17 ns). A late register's clock pin gets buffers in front of it, as many as the paths that it launches and its
 # hold allow, and never past the latest register of its clock, so the clock's spread does not grow.
-# Each round lays every net again, which moved the worst slacks by 0.1 to 0.2 ns from round to round (run 17's
-# trial: reg_rdata registers with 3.5 ns of slack on the paths that they launch came up short by up to 0.115 ns in
-# one round and not the round before). The trims therefore aim at skew_margin of slack on both sides, and take
-# registers up to that slack as well as those that miss.
-set skew_margin 0.15
+# The trims aim at skew_margin of slack on the captured side, and take registers up to that slack as well as those
+# that miss. While each round laid every net again, worst slacks moved by 0.1 to 0.2 ns from round to round and the
+# margin was 0.15 ns. The incremental route keeps the launched paths' wires, and the margin is the repairs' own.
+set skew_margin 0.05
 set skew_most 4
 set registers [dict create]
 foreach cell [all_registers -cells] {
@@ -95,9 +94,12 @@ foreach end $late_ends {
   }
   set clock_pin [lindex $clock_pin 0 0]
   set room [expr {[dict get $register_latest [get_name [lindex [get_property $clock_pin clocks] 0]]] - [get_property $clock_pin arrival_max_rise]}]
+  # The launched paths only need to stay met, since the round's setup repair that follows works on them as on any
+  # other path. At run 18's eco_3, u_queue.chosen_slot[1] missed by 0.047 ns with 0.169 ns on the paths that it
+  # launches, and a launched margin of 0.05 ns left no room for one buffer of 0.125 ns.
   set launched [lindex [find_timing_paths -path_delay max -from $clock_pin -sort_by_slack] 0]
   if {$launched ne ""} {
-    set room [expr {min($room, [get_property $launched slack] - $skew_margin)}]
+    set room [expr {min($room, [get_property $launched slack])}]
   }
   # The hold bound reads the functional inputs only. The scan input's hold from the chain's previous register
   # (0.19 ns at u_queue.chosen_slot[1] in run 17's trial, which allowed no buffer against its 0.24 ns miss) is
@@ -355,13 +357,20 @@ set_output_delay {*}$axi_arrival -max $axi_repair_output_delay $axi_outputs
 
 # With ECO_BUFFERING the round may buffer. New nets have no extracted parasitics and are estimated from the
 # wire RC fitted to an earlier extraction (flow/layer_rc.tcl).
+# Pin swaps are left out. A swapped pin's net is timed on the placement estimate until the next extraction, and in
+# run 18's fourth round 13 swaps and one resize read +0.104 ns at u_queue.chosen_slot[1] and gave -0.024 ns once
+# routed.
 if {$::env(ECO_BUFFERING)} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   source flow/rebuffer_chains.tcl
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  # The buffering pass can stop on a net whose global route no longer reaches all its pins (RSZ-0074 at
+  # discard_request in a trial round from run 18's eco_3). The round then goes on with sizing alone.
+  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap} message]} {
+    puts "ECO: setup repair with buffering stopped: $message"
+  }
   remove_rebuffer_chains
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering -skip_pin_swap
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_input_delay {*}$axi_arrival -max $axi_input_delay $axi_inputs
