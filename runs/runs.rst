@@ -204,3 +204,13 @@ Monal-CQE runs
      - not routed
      - 25,519 at synthesis
      - 51.7 / 57.9%
+   * - r18, make signoff in run 17's clone, incremental ECO rounds
+     - d2753a8
+     - routed (run 17's), ECO (4 rounds and a measurement), GDS, views, whole sign-off runs of both revisions
+     - -0.047 ns / 1 endpoint in sign-off (slow), both revisions
+     - met (+9.932 ns)
+     - met (+0.073 ns)
+     - 0
+     - 0 (KLayout deck), LVS clean
+     - 31,706 placed, 36,495 after the tree, repairs and ECO
+     - 51.7 / 60.7%
