@@ -51,9 +51,10 @@ asynchronous.
 
 Measured insertion delay from the clock port to the register and SRAM clock
 pins, with extracted parasitics and without derates, is given below for
-revision A (run 16, the project's clock tree check). The chip should balance
+revision A (run 19, the project's clock tree check). The chip should balance
 its fabric to the mean, about 2.04 ns for ``core_clk`` at the slow corner.
-Revision B keeps revision A's tree.
+Revision B keeps revision A's tree, and its figures differ by a few
+picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -62,18 +63,19 @@ Revision B keeps revision A's tree.
      - ``core_clk`` earliest / latest
      - ``card_clk`` earliest / latest
    * - slow (1.08 V, 125 C)
-     - 1.764 / 2.397 ns
-     - 1.721 / 2.076 ns
+     - 1.763 / 2.462 ns
+     - 1.727 / 2.074 ns
    * - typical (1.20 V, 25 C)
-     - 1.141 / 1.604 ns
-     - 1.106 / 1.371 ns
+     - 1.140 / 1.657 ns
+     - 1.113 / 1.375 ns
    * - fast (1.32 V, -40 C)
-     - 0.771 / 1.090 ns
-     - 0.747 / 0.929 ns
+     - 0.772 / 1.134 ns
+     - 0.754 / 0.934 ns
 
-The spread of ``core_clk`` at the slow corner is 0.633 ns, over the 0.6 ns
-target, because of one leaf buffer that stands 263 um from its four
-registers. This is an open item of release 1.0.
+The spread of ``core_clk`` at the slow corner is 0.699 ns, over the 0.6 ns
+target, because of the eight ``u_dma.fetch_entry`` registers. Their leaf
+buffers stand about 400 um from the buffer that drives them, and they come
+0.13 ns after every other register. This is an open item.
 
 The block gates its own clocks with sg13g2_slgcp_1 cells. The card's clock is
 gated in the PHY (see below).

@@ -1292,7 +1292,7 @@ sinks, although its wires are routed again.
 Open items
 ----------
 
-These points of the RTL at commit 2a814bd, and of the layouts of runs 16 and 17 of
+These points of the RTL at commit 2a814bd, and of the layouts of run 19 of
 the run records (both revisions), differ from the
 requirements, the plan or the models, or leave a hazard to software. Each
 needs a decision. A failed CMD44 or CMD45 response and a reset in the middle
@@ -1323,45 +1323,28 @@ clear.
        staged write pass an older ready read.
      - Each needs a change to the queue or the command side, after a failing
        bench test, or a software rule in the Monal-CQE interface.
-   * - Setup at the slow corner misses by 0.148 ns on 3 endpoints in run 16:
-       ``u_queue.chosen_slot`` from ``discard_request`` and the execute clock
-       gate's enable. Run 17's ECO rounds (useful skew with more room) left
-       the same endpoint worst.
+   * - The ``core_clk`` spread is 0.699 ns at the slow corner in run 19,
+       against 0.6 ns, in both revisions.
+     - The eight ``u_dma.fetch_entry`` registers stand about 400 um from
+       their clock gate's tree. The ECO's first round moves their two leaf
+       buffers to them, so one net of about 400 um from a buffer of 16 feeds
+       both leaves, and their registers come 0.13 ns after every other one
+       (0.583 ns in run 18, where that net routed shorter). The trunk rule
+       on that net gained 0.037 ns in a trial. A repeater, a new place for
+       the branch's buffers, or delay for the few earliest registers is
+       still to be tried.
+   * - Setup at the slow corner is met by 0.006 ns in run 19, on
+       ``u_queue.chosen_slot`` from ``discard_request``.
      - The one-cycle oldest-ready choice runs from ``borrow_stage`` through
        the 32-way request select, west to the age matrix and back east to
-       ``chosen_slot``, about 1.2 mm of wire, and ``chosen_slot`` launches
-       paths with 0.1 to 0.3 ns of slack itself, so useful skew cannot carry
-       the miss. Each ECO round's full route moves the worst slack by 0.1 to
-       0.25 ns either way (run 17). A restructured choice with one oldest
-       pick per request set, proved equal to the frozen RTL, moved the worst
-       paths to the banks' port A enables at -0.97 ns at global route (run
-       17's record, branch ``choice-after-matrix``). Closing needs the long
-       paths shortened together: placement of the queue's logic, or a
+       ``chosen_slot``, about 1.2 mm of wire. The ECO closes it with two
+       useful-skew buffers at ``chosen_slot[0]`` and one at
+       ``chosen_slot[1]``, whose own launched paths then keep little room.
+       Any change to the RTL or the placement ahead of the ECO can open it
+       again. Shortening the path needs placement of the queue's logic, or a
        pipeline stage that the interface allows.
-   * - Slews at port B data bits 10 and 12 of banks 2 and 3 (0.791 ns against
-       0.595 ns at the slow corner, run 16).
-     - One repeater drives each net from 600 um away in the channel. A round
-       of the ECO stage now splits such nets at the centre of their far
-       loads. In run 17's clean build, round 1 split them, and sign-off
-       found their neighbour, bit 9, over the limit instead (0.614 ns, and
-       0.640 ns after revision B's route).
-   * - Clock slew of 253 ps at the typical corner on four
-       ``u_dma.fetch_entry`` registers, which are also the latest
-       ``core_clk`` sinks, so the spread is 0.633 ns at the slow corner (run
-       16).
-     - The clock tree stage placed their leaf buffer under the fetch clock
-       gate 263 um away. A round of the ECO stage now moves a leaf buffer
-       more than 200 um from its registers to their centre. The same trial
-       cleared the clock slew and brought the spread to 0.591 ns; run 17's
-       round 1 moved the same four leaves in its clean build, and its
-       sign-off passes clock slew (116 ps) and skew (0.595 ns).
-   * - One antenna net in run 17's revision A: ``net28512`` on Metal2 at
-       the hold delay cell ``hold28030`` (ratio 377.81 against 200).
-     - The third ECO round's hold repair put the delay cell on a long
-       Metal2 net, and its antenna rounds left it. The ECO stage chooses its
-       database by setup and hold and reads no antenna figure.
    * - Revision B's route stage can leave an antenna net, as it did on run
-       13's layout (``net28090``, ratio 314 against 200). On runs 16 and 17
+       13's layout (``net28090``, ratio 314 against 200). On runs 16 to 19
        its antenna rounds left none.
      - Every cell of revision A is locked while diodes go in, so a diode for
        a gate in a full channel lands in the nearest free sites, about

@@ -214,3 +214,13 @@ Monal-CQE runs
      - 0 (KLayout deck), LVS clean
      - 31,706 placed, 36,495 after the tree, repairs and ECO
      - 51.7 / 60.7%
+   * - r19, make signoff in run 17's clone, ECO of 81881e8
+     - f225cbc
+     - routed (run 17's), ECO (2 rounds and a measurement), GDS, views, whole sign-off runs of both revisions
+     - +0.006 ns / 0 endpoints in sign-off (slow)
+     - met (+9.983 ns)
+     - met (+0.072 ns)
+     - 0
+     - 0 (KLayout deck), LVS clean
+     - 31,706 placed, 36,447 after the tree, repairs and ECO
+     - 51.7 / 60.7%
