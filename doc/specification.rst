@@ -1329,10 +1329,11 @@ clear.
        their clock gate's tree. The ECO's first round moves their two leaf
        buffers to them, so one net of about 400 um from a buffer of 16 feeds
        both leaves, and their registers come 0.13 ns after every other one
-       (0.583 ns in run 18, where that net routed shorter). The trunk rule
-       on that net gained 0.037 ns in a trial. A repeater, a new place for
-       the branch's buffers, or delay for the few earliest registers is
-       still to be tried.
+       (0.583 ns in run 18, where that net routed shorter). In trials on
+       run 19's layout, the trunk rule on that net gained 0.037 ns and a
+       repeater halfway 0.007 ns, and only one register is early enough to
+       take a delay. A clone of the clock gate near those registers, or a
+       placement that keeps them by their gate, is still to be tried.
    * - Setup at the slow corner is met by 0.006 ns in run 19, on
        ``u_queue.chosen_slot`` from ``discard_request``.
      - The one-cycle oldest-ready choice runs from ``borrow_stage`` through

@@ -112,8 +112,14 @@ away. In run 19 that net came out at 0.223 pF (0.173 pF in run 18), and
 the leaf's delay rose from 0.225 to 0.350 ns from the slow edge at its
 input. A trial on run 19's eco_2 gave that one net the trunk rule (double
 width and spacing) and routed it again: the spread fell to 0.662 ns only.
-The branch needs a repeater or a new place for its buffers, which has not
-been tried.
+A second trial put a buffer of 16 halfway along that net (633, 717 um):
+0.692 ns, a gain of 7 ps. Only one register, ``u_core_reset_sync.stages[1]``
+at 1.763 ns, lies more than 0.6 ns ahead of the fetch registers (the next is
+at 1.864 ns), so delaying it would leave 9 ps. The fetch registers stand
+about 400 um from their clock gate ``u_dma.u_sg_fetch.u_low_gate``, and the
+delay of that distance stays in the branch however its buffers are placed;
+a clone of the gate near them, or a placement that keeps them by their gate,
+is what is left to try.
 
 Sign-off of revision B
 ----------------------
