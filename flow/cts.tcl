@@ -121,6 +121,91 @@ source flow/channel_mouths.tcl
 set channels [macro_channels]
 set core [$block getCoreArea]
 
+# Clock gates cloned by register group
+# A gate whose registers stand in groups far apart drove them all from one tree, and the far group's leaves hung on
+# a long wire. Run 19's u_dma.u_sg_fetch.u_low_gate drove 24 registers at x 860 to 960 um, y 190 to 460 um, and 9
+# fetch_entry registers about 400 um away at 540, 810 um. Once routed, those nine came out 0.08 to 0.2 ns later
+# than the rest of the gate's registers (2.54 ns, the latest core_clk sinks, against 2.46 ns for the next) and set
+# run 19's core_clk spread of 0.699 ns at the slow corner. The gate's loads are cut at the widest gap along the
+# longer side of their box; while that gap is over gate_clone_gap with at least gate_clone_least loads on each
+# side, the side away from the gate gets a copy of it, with the same clock, enable and test enable inputs. Each
+# part is cut again the same way. Sign-off's equivalence proves clock gates as enables.
+proc gate_load_points {inst} {
+  set points {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} continue
+    lappend points [concat [pin_location $iterm] [list $iterm]]
+  }
+  return $points
+}
+
+proc widest_gap {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set gap 0
+  set at 0
+  for {set index $::gate_clone_least} {$index <= [llength $sorted] - $::gate_clone_least} {incr index} {
+    set width [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$width > $gap} {
+      set gap $width
+      set at $index
+    }
+  }
+  return [list [expr {$gap / double($::dbu)}] [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
+}
+
+set gate_clones 0
+set clone_report [open $out/reports/clock_gate_clones.txt w]
+set gate_queue [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set inst
+}]
+while {[llength $gate_queue]} {
+  set gate_queue [lassign $gate_queue inst]
+  set points [gate_load_points $inst]
+  if {[llength $points] < 2 * $gate_clone_least} {
+    continue
+  }
+  lassign [widest_gap $points] gap first second
+  if {$gap <= $gate_clone_gap} {
+    continue
+  }
+  # The copy takes the side that does not hold the gate
+  lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
+  lassign [branch_centre $first] first_x first_y
+  lassign [branch_centre $second] second_x second_y
+  set moved [expr {abs($first_x - $gate_x) + abs($first_y - $gate_y) > abs($second_x - $gate_x) + abs($second_y - $gate_y) ?
+    $first : $second}]
+  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_[incr gate_clones]"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} {
+      continue
+    }
+    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  set clone_net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_clone_$gate_clones"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach point $moved {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  lassign [branch_centre $moved] x y
+  $clone setLocation [expr {int($x)}] [expr {int($y)}]
+  $clone setPlacementStatus PLACED
+  puts $clone_report [format "%s: %d of %d loads to %s at %.0f %.0f um, %.0f um gap" [$inst getName] \
+    [llength $moved] [llength $points] [$clone getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $gap]
+  lappend gate_queue $inst $clone
+}
+puts $clone_report "clock gate clones $gate_clones"
+close $clone_report
+puts "Clock gate clones: $gate_clones"
+
 # Clock gates next to their registers
 # The tree builder moves each clock gate to the centre of its registers. We move them there first, so that the
 # clusters below see where the gates will stand, and a gate whose registers fill a channel joins that channel's tap.

@@ -22,6 +22,8 @@ report_worst_slack -min -digits 3
 # once routed (run 13), against the 0.3 ns that their hold needs. Here the lead is read on the extraction, and a
 # pin more than eco_lead_limit ahead gets buffers in front of it to bring it to eco_lead_aim.
 set register_latest [dict create]
+set register_earliest [dict create]
+set register_arrivals {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock]} {
@@ -30,8 +32,12 @@ foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
+    lappend register_arrivals [list $pin $name $arrival]
     if {![dict exists $register_latest $name] || $arrival > [dict get $register_latest $name]} {
       dict set register_latest $name $arrival
+    }
+    if {![dict exists $register_earliest $name] || $arrival < [dict get $register_earliest $name]} {
+      dict set register_earliest $name $arrival
     }
   }
 }
@@ -61,6 +67,22 @@ foreach entry $macro_clock_pins {
   }
 }
 
+# Clock spread as the project's clock tree check reads it: every sink of the clock, SRAM clock pins included, at the
+# rising arrival of the slow corner
+set spread [dict create]
+dict for {clock latest} $register_latest {
+  set earliest [dict get $register_earliest $clock]
+  foreach entry $macro_clock_pins {
+    set pin [lindex $entry 2]
+    if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+      set arrival [get_property $pin arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+  }
+  dict set spread $clock [expr {($latest - $earliest)}]
+}
+
 # Useful skew at late registers
 # Clock balancing leaves about 0.5 ns between the registers of one clock, and the worst paths run from a late
 # register to an early one (run 16 at global route: discard_request, clocked at 2.45 ns, to u_queue.chosen_slot at
@@ -80,6 +102,7 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
   lappend late_ends [list [[get_property $path endpoint] instance] [get_property $path slack]]
 }
 set skew_trims [dict create]
+set skew_trimmed [dict create]
 foreach end $late_ends {
   lassign $end register slack
   set inst [sta::sta_to_db_inst $register]
@@ -114,6 +137,49 @@ foreach end $late_ends {
     continue
   }
   dict lappend skew_trims [list [[[$inst findITerm CLK] getNet] getName] $count] [list $inst $clock_pin]
+  dict set skew_trimmed [get_full_name $register] 1
+}
+
+# Registers far ahead of their clock's latest
+# Balancing works on placement estimates, and the routed trees come out wider (run 19's route: core_clk registers
+# from 1.851 to 2.544 ns at the slow corner; u_core_reset_sync.stages[1] alone stood more than 0.6 ns ahead of the
+# latest once the fetch_entry group was off). Each register more than spread_aim ahead of its clock's latest gets
+# buffers in front of its clock pin, as many as bring it within spread_aim and as its launched paths and its hold
+# allow, as the useful skew trims are bounded. The aim leaves 0.05 ns of the check's 0.6 ns to the other corners
+# and to the round's own changes. On run 19's route, with the fetch_entry group 0.08 ns later than any other, an aim
+# of 0.5 ns would have taken 591 registers, and the cause there is the late group, not the early registers.
+set spread_aim 0.55
+set lifts 0
+foreach entry $register_arrivals {
+  lassign $entry clock_pin clock arrival
+  set latest [dict get $register_latest $clock]
+  if {$latest - $arrival <= $spread_aim} {
+    continue
+  }
+  set register [$clock_pin instance]
+  set inst [sta::sta_to_db_inst $register]
+  if {[dict exists $skew_trimmed [get_full_name $register]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]] ||
+      [get_property $clock_pin lib_pin_name] ne "CLK"} {
+    continue
+  }
+  set room [expr {($latest - $arrival)}]
+  set launched [lindex [find_timing_paths -path_delay max -from $clock_pin -sort_by_slack] 0]
+  if {$launched ne ""} {
+    set room [expr {min($room, [get_property $launched slack])}]
+  }
+  set inputs [get_pins -of_objects $register -filter "direction == input"]
+  set functional [lmap pin $inputs {expr {[get_property $pin lib_pin_name] in {SCD SCE} ? [continue] : $pin}}]
+  set held [lindex [find_timing_paths -path_delay min -to $functional -sort_by_slack] 0]
+  if {$held ne ""} {
+    set room [expr {min($room, [get_property $held slack] - $hold_margin)}]
+  }
+  set count [expr {min($skew_most, int(ceil(($latest - $arrival - $spread_aim) / $eco_lead_step)),
+    int(floor($room / $eco_lead_step)))}]
+  if {$count < 1} {
+    continue
+  }
+  dict lappend skew_trims [list [[[$inst findITerm CLK] getNet] getName] $count] [list $inst $clock_pin]
+  incr lifts
 }
 
 # Long nets over the slew limit
@@ -205,10 +271,10 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 set antennas [check_antennas]
-set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f trims %d skew_trims %d splits %d leaf_moves %d" \
+set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f core_spread %.3f card_spread %.3f trims %d skew_trims %d lifts %d splits %d leaf_moves %d" \
   $round $::env(ECO_INPUT) $setup_wns $setup_tns $hold_wns $electrical $antennas \
-  [dict get $worst_lead core_clk] [dict get $worst_lead card_clk] [llength $trims] [dict size $skew_trims] \
-  [dict size $splits] [llength $leaf_moves]]
+  [dict get $worst_lead core_clk] [dict get $worst_lead card_clk] [dict get $spread core_clk] [dict get $spread card_clk] \
+  [llength $trims] [dict size $skew_trims] $lifts [dict size $splits] [llength $leaf_moves]]
 puts "ECO $figures"
 set previous {}
 if {[file exists $out/reports/eco_rounds.txt]} {
@@ -223,18 +289,21 @@ if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY)} {
   puts "ECO: $::env(ECO_INPUT) measured only"
   exit
 }
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $antennas == 0 && ![llength $trims] && ![llength $leaf_moves]} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $antennas == 0 && ![llength $trims] && ![llength $leaf_moves] &&
+    !$lifts} {
   puts "ECO: $::env(ECO_INPUT) needs no repair"
   exit
 }
 
-# A round that gained nothing over the one before, in setup, hold, electrical misses and SRAM trims alike, ends the
-# rounds, since another full route would only repeat it.
+# A round that gained nothing over the one before, in setup, hold, electrical misses, antennas, SRAM trims and clock
+# spread alike, ends the rounds, since another route would only repeat it.
 if {$previous ne ""} {
   array set before [lrange $previous 2 end]
   if {$setup_wns <= $before(setup_wns) + 0.005 && $setup_tns <= $before(setup_tns) + 0.005 &&
       $hold_wns <= $before(hold_wns) + 0.005 && $electrical >= $before(electrical) && [llength $trims] >= $before(trims) &&
-      (![info exists before(antennas)] || $antennas >= $before(antennas))} {
+      (![info exists before(antennas)] || $antennas >= $before(antennas)) &&
+      (![info exists before(core_spread)] || max([dict get $spread core_clk], [dict get $spread card_clk]) >=
+       max($before(core_spread), $before(card_spread)) - 0.005)} {
     puts "ECO: round [expr {$round - 1}] gained nothing"
     exit
   }

@@ -1,9 +1,10 @@
 #!/bin/bash
 # ECO rounds on the routed database: each extracts its input, and repairs and routes it again unless it needs no
 # repair or the last round gained nothing (flow/eco.tcl decides). The last round's output is extracted and measured
-# too, and eco.odb is the measured database with the best setup slack among those that meet hold and have no
-# antenna violation (those that meet hold, or any, if none does), the later one on a tie. A round can still come
-# out worse than its input, since its new nets are timed on estimates until the next extraction.
+# too, and eco.odb is the measured database with the best setup slack among those that meet hold, have no antenna
+# violation and keep both clocks' spread within the clock tree check's 0.6 ns (in that order of weight, where no
+# database meets all three), the later one on a tie. A round can still come out worse than its input, since its new
+# nets are timed on estimates until the next extraction.
 set -euo pipefail
 openroad_run() {
   flock "$FLOW_DIR/openroad.lock" openroad -no_init -no_splash -exit -threads "$FLOW_THREADS" "$@"
@@ -30,7 +31,8 @@ done
 # The best measured database
 best=$(awk '$1 == "round" {
     for (i = 1; i < NF; i += 2) value[$i] = $(i + 1)
-    held = (value["hold_wns"] >= 0 ? 2 : 0) + (value["antennas"] == 0 ? 1 : 0)
+    held = (value["hold_wns"] >= 0 ? 4 : 0) + (value["antennas"] == 0 ? 2 : 0) + \
+      (value["core_spread"] <= 0.6 && value["card_spread"] <= 0.6 ? 1 : 0)
     if (best == "" || held > best_held || (held == best_held && value["setup_wns"] >= best_wns)) {
       best = value["input"]; best_held = held; best_wns = value["setup_wns"]
     }

@@ -13,6 +13,10 @@ set tap_count(card_clk) 8
 set pin_clearance 30
 set repeater_spacing 1000
 set clock_gate_master sg13g2_slgcp_1
+# A clock gate whose registers stand in groups more than gate_clone_gap um apart gets a copy for each group of at
+# least gate_clone_least registers (flow/cts.tcl).
+set gate_clone_gap 250
+set gate_clone_least 4
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tap_tree_root sg13g2_buf_8
 set tree_split_buffer sg13g2_buf_8
