@@ -216,6 +216,36 @@ foreach line [split $slew_report \n] {
   }
 }
 
+# Drivers over their capacitance limit
+# repair_design cannot buffer a net that has extracted parasitics either. In run 20's ECO,
+# u_dma.u_bank_core.g_channel[0].u_mux.cell_27, a sg13g2_mux4_1 in the gap between the bank columns, drove 0.32 pF
+# against its 0.30 pF limit on one load 390 um to the south, and every round after the first left it so. Such a
+# driver gets a buffer beside it, which takes over all of the net's loads, so the driver sees one short wire.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set cap_splits [dict create]
+foreach line [split $cap_report \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$pin eq ""} {
+    error "ECO: capacitance report names $name, which is not a pin"
+  }
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] && ![dict exists $splits [get_full_name $net]]} {
+    dict set cap_splits [get_full_name $net] [list $pin $loads]
+  }
+}
+
 # Clock leaves far from their sinks
 # The tree under a clock gate can leave a leaf buffer far from the registers that it drives (run 16:
 # clkbuf_3_5_0_u_dma.u_sg_fetch.low_clk, 263 um from its four registers, 253 ps of slew at them at the typical
@@ -271,10 +301,10 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 set antennas [check_antennas]
-set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f core_spread %.3f card_spread %.3f trims %d skew_trims %d lifts %d splits %d leaf_moves %d" \
+set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f core_spread %.3f card_spread %.3f trims %d skew_trims %d lifts %d splits %d cap_splits %d leaf_moves %d" \
   $round $::env(ECO_INPUT) $setup_wns $setup_tns $hold_wns $electrical $antennas \
   [dict get $worst_lead core_clk] [dict get $worst_lead card_clk] [dict get $spread core_clk] [dict get $spread card_clk] \
-  [llength $trims] [dict size $skew_trims] $lifts [dict size $splits] [llength $leaf_moves]]
+  [llength $trims] [dict size $skew_trims] $lifts [dict size $splits] [dict size $cap_splits] [llength $leaf_moves]]
 puts "ECO $figures"
 set previous {}
 if {[file exists $out/reports/eco_rounds.txt]} {
@@ -404,6 +434,15 @@ foreach move $leaf_moves {
 
 # Long net splits
 set split_index 0
+dict for {net entry} $cap_splits {
+  lassign $entry driver loads
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set buffer_name "cap_split_${round}_$split_index"
+  insert_buffer -buffer_cell $split_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name $buffer_name -net_name "${buffer_name}_net"
+  puts [format "ECO: %s buffered at its driver %s for %d loads" $net [get_full_name $driver] [llength $loads]]
+  incr split_index
+}
 dict for {net pins} $splits {
   set x 0.0
   set y 0.0
