@@ -939,9 +939,25 @@ with little tree of its own. On run 13's routed layout the SRAM clock pins
 came out 0.51 to 0.81 ns ahead of the latest register, against 0.15 ns aimed.
 So each ECO round reads the lead on the extraction, and a pin more than 0.3 ns
 ahead gets ``sg13g2_buf_4`` buffers in front of it (0.12 to 0.13 ns each at
-the slow corner) to bring it to 0.2 ns. The registers' own spread is left to
-the balancing above (0.53 ns for ``core_clk`` and 0.30 ns for ``card_clk`` in
-run 13).
+the slow corner) to bring it to 0.2 ns. Each round also reads each clock's
+spread on the extraction, as the project's clock tree check does, and a
+register more than 0.55 ns ahead of its clock's latest register gets such
+buffers in front of its clock pin, as many as bring it within 0.55 ns and as
+the paths that it launches and its hold allow. The spread is one of each
+round's figures and counts in the choice of the ECO's result.
+
+Before the clock gates move to their registers, a gate whose registers stand
+in groups far apart is copied. Its loads are cut at the widest gap along the
+longer side of their box, and while that gap is over 250 um with at least
+four loads on each side, the side away from the gate gets a copy of the gate,
+with the same clock, enable and test enable inputs; each part is cut again
+the same way. In run 19, ``u_dma.u_sg_fetch.u_low_gate`` drove 24 registers
+and, 400 um away, nine ``fetch_entry`` registers, which once routed were the
+latest ``core_clk`` sinks (2.544 ns at the slow corner, 0.08 ns after any
+other register) and set a spread of 0.699 ns. At the placement of runs 19
+and 20 the rule copies three gates: that one, ``u_dat.u_word_gate`` and
+``u_regs.u_direct_argument``'s gate. Sign-off's equivalence check proves
+clock gates as enables, copies included.
 
 Before the taps are placed, a register with fewer than eight of its cluster's
 sinks within 200 um moves to the cluster's centre, so that no leaf net of the
