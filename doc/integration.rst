@@ -51,7 +51,7 @@ asynchronous.
 
 Measured insertion delay from the clock port to the register and SRAM clock
 pins, with extracted parasitics and without derates, is given below for
-revision A (run 19, the project's clock tree check). The chip should balance
+revision A (run 20, the project's clock tree check). The chip should balance
 its fabric to the mean, about 2.04 ns for ``core_clk`` at the slow corner.
 Revision B keeps revision A's tree, and its figures differ by a few
 picoseconds.
@@ -63,19 +63,18 @@ picoseconds.
      - ``core_clk`` earliest / latest
      - ``card_clk`` earliest / latest
    * - slow (1.08 V, 125 C)
-     - 1.763 / 2.462 ns
-     - 1.727 / 2.074 ns
+     - 1.870 / 2.350 ns
+     - 1.747 / 2.046 ns
    * - typical (1.20 V, 25 C)
-     - 1.140 / 1.657 ns
-     - 1.113 / 1.375 ns
+     - 1.201 / 1.542 ns
+     - 1.120 / 1.313 ns
    * - fast (1.32 V, -40 C)
-     - 0.772 / 1.134 ns
-     - 0.754 / 0.934 ns
+     - 0.817 / 1.049 ns
+     - 0.753 / 0.875 ns
 
-The spread of ``core_clk`` at the slow corner is 0.699 ns, over the 0.6 ns
-target, because of the eight ``u_dma.fetch_entry`` registers. Their leaf
-buffers stand about 400 um from the buffer that drives them, and they come
-0.13 ns after every other register. This is an open item.
+The spread of ``core_clk`` at the slow corner is 0.480 ns and that of
+``card_clk`` 0.299 ns, SRAM clock pins included (the project's clock tree
+check on run 20's revision A, both modes).
 
 The block gates its own clocks with sg13g2_slgcp_1 cells. The card's clock is
 gated in the PHY (see below).

@@ -1308,7 +1308,7 @@ sinks, although its wires are routed again.
 Open items
 ----------
 
-These points of the RTL at commit 2a814bd, and of the layouts of run 19 of
+These points of the RTL at commit 2a814bd, and of the layouts of run 20 of
 the run records (both revisions), differ from the
 requirements, the plan or the models, or leave a hazard to software. Each
 needs a decision. A failed CMD44 or CMD45 response and a reset in the middle
@@ -1339,29 +1339,18 @@ clear.
        staged write pass an older ready read.
      - Each needs a change to the queue or the command side, after a failing
        bench test, or a software rule in the Monal-CQE interface.
-   * - The ``core_clk`` spread is 0.699 ns at the slow corner in run 19,
-       against 0.6 ns, in both revisions.
-     - The eight ``u_dma.fetch_entry`` registers stand about 400 um from
-       their clock gate's tree. The ECO's first round moves their two leaf
-       buffers to them, so one net of about 400 um from a buffer of 16 feeds
-       both leaves, and their registers come 0.13 ns after every other one
-       (0.583 ns in run 18, where that net routed shorter). In trials on
-       run 19's layout, the trunk rule on that net gained 0.037 ns and a
-       repeater halfway 0.007 ns, and only one register is early enough to
-       take a delay. A clone of the clock gate near those registers, or a
-       placement that keeps them by their gate, is still to be tried.
-   * - Setup at the slow corner is met by 0.006 ns in run 19, on
-       ``u_queue.chosen_slot`` from ``discard_request``.
-     - The one-cycle oldest-ready choice runs from ``borrow_stage`` through
-       the 32-way request select, west to the age matrix and back east to
-       ``chosen_slot``, about 1.2 mm of wire. The ECO closes it with two
-       useful-skew buffers at ``chosen_slot[0]`` and one at
-       ``chosen_slot[1]``, whose own launched paths then keep little room.
-       Any change to the RTL or the placement ahead of the ECO can open it
+   * - Setup at the slow corner is met by 0.053 ns in run 20; the
+       one-cycle oldest-ready choice, ``u_queue.chosen_slot`` from
+       ``discard_request``, by 0.057 ns.
+     - That path runs from ``borrow_stage`` through the 32-way request
+       select, west to the age matrix and back east to ``chosen_slot``,
+       about 1.2 mm of wire. The ECO closes it with useful-skew buffers at
+       ``chosen_slot``, whose own launched paths then keep little room. Any
+       change to the RTL or the placement ahead of the ECO can open it
        again. Shortening the path needs placement of the queue's logic, or a
        pipeline stage that the interface allows.
    * - Revision B's route stage can leave an antenna net, as it did on run
-       13's layout (``net28090``, ratio 314 against 200). On runs 16 to 19
+       13's layout (``net28090``, ratio 314 against 200). On runs 16 to 20
        its antenna rounds left none.
      - Every cell of revision A is locked while diodes go in, so a diode for
        a gate in a full channel lands in the nearest free sites, about

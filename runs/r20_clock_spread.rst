@@ -97,3 +97,97 @@ ECO rounds of run 20 (slow corner, each measured on its input's extraction):
    round 1 input route setup_wns -0.276 setup_tns -1.328 hold_wns -0.056 electrical 3 antennas 0 core_spread 0.740 card_spread 0.571 lifts 1 splits 2 cap_splits 0
    round 2 input eco_1 setup_wns -0.172 setup_tns -0.210 hold_wns  0.035 electrical 1 antennas 0 core_spread 0.500 card_spread 0.314 skew_trims 10 cap_splits 1
    round 3 input eco_2 setup_wns -0.183 setup_tns -0.183 hold_wns  0.052 electrical 0 antennas 0 core_spread 0.500 card_spread 0.314 skew_trims 1
+   round 4 input eco_3 setup_wns  0.053 setup_tns  0.000 hold_wns  0.052 electrical 0 antennas 0 core_spread 0.504 card_spread 0.314
+
+Round 2 buffered the capacitance miss, which the trial had kept to the end,
+and put ten useful-skew chains in. Round 3 added one more, and eco_3 needed
+no repair, so the stage chose it. Rounds 1 and 2 are the trial's rounds 1
+and 2 up to the capacitance buffer: round 1 reads the same figures from the
+same route.
+
+Sign-off of revision A
+----------------------
+
+On run 20's build, at bbdcaf9:
+
+.. code-block:: text
+
+   make signoff:                SIGNOFF FAIL monal_cqe (not signed off): 29 passed; failed: record
+                                fail excepted_endpoints: 10344, recorded as 10346 (within 0.02)
+   signoff run --record:        SIGNOFF PASS monal_cqe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff run --release:       SIGNOFF PASS monal_cqe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  equiv        6 of 6 items passed   (5372 of 5372 registers' clocks and edges proved equal)
+   figures: ... power_mw=38.271 period_ns=7.5 setup_slack_ns=0.052738 hold_slack_ns=0.075239
+            timed_endpoints=33109 exceptions=16 excepted_endpoints=10344 max_delays_ns=57.5
+
+``make signoff``'s run compared its figures with run 19's
+``runs/signoff.csv``, and the count of endpoints under timing exceptions had
+moved by two with the ECO's cells. The record run then wrote
+``runs/signoff.csv`` from this build.
+
+Worst setup path: ``u_queue.discard_flag[21]`` to
+``u_dma.burst_address[43]``, +0.053 ns. ``u_queue.chosen_slot[1]`` and
+``[0]`` close at +0.057 and +0.080 ns on the final extraction.
+
+The project's checks in ``make signoff``: scan shift, X, clock tree,
+utilization and TopMetal2 pass. Clock tree, both modes (project's script,
+extraction, rising arrival without derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk earliest / latest, spread
+     - card_clk earliest / latest, spread
+     - SRAM lead core / card
+   * - slow
+     - 1.870 / 2.350 ns, 0.480 ns
+     - 1.747 / 2.046 ns, 0.299 ns
+     - 0.248 / 0.218 ns
+   * - typical
+     - 1.201 / 1.542 ns, 0.340 ns
+     - 1.120 / 1.313 ns, 0.193 ns
+     - 0.193 / 0.119 ns
+   * - fast
+     - 0.817 / 1.049 ns, 0.232 ns
+     - 0.753 / 0.875 ns, 0.121 ns
+     - 0.146 / 0.053 ns
+
+The registers' own spread equals the total at every corner: the SRAM clock
+pins lie inside the registers' range. The latest ``core_clk`` registers are
+``list_ram_wdata[48]`` (2.350 ns) and ``reg_rdata[8]`` (2.344 ns, one of the
+useful-skew buffers), the earliest ``u_cdc.u_card_up_sync.first`` (1.870 ns);
+the lifted ``u_core_reset_sync.stages[1]`` is no longer among the five
+earliest.
+
+The sign-off command's clock figures: clock slew 111 ps worst at the typical
+corner, port skew 0.305 ns for core_clk's port registers at the slow corner.
+
+Sign-off of revision B
+----------------------
+
+Revision B's stages ran from run 20's revision A in ``make signoff``. The
+frozen check counts 0 changes in ports, logic, clock tree, placement, pins,
+pin order and outline beyond the 38 listed PHY pins, and 0.022% of revision
+A's instances added (eco_cells_pct 0.021963). The AXI ports meet the
+revision B budgets (+0.293 ns in, +1.037 ns out in the flow's final report;
++1.031 ns out in sign-off), setup is +0.053 ns, hold +0.074 ns.
+
+.. code-block:: text
+
+   make signoff:                SIGNOFF FAIL monal_cqe_revb (not signed off): 30 passed; failed: record
+                                fail excepted_endpoints: 10344, recorded as 10346 (within 0.02)
+   signoff run --record:        SIGNOFF PASS monal_cqe_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff run --release:       SIGNOFF PASS monal_cqe_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's checks on revision B pass (scan shift, X, clock tree with the
+same spreads as revision A, utilization, TopMetal2), and so does the
+floorplan check with the PHY pins north.
+
+A strict closing run, a fresh clone at bbdcaf9 with an empty build folder,
+was started beside run 20's ECO and stopped during its route, since it could
+not have finished its sign-off runs within the session.

@@ -224,3 +224,13 @@ Monal-CQE runs
      - 0 (KLayout deck), LVS clean
      - 31,706 placed, 36,447 after the tree, repairs and ECO
      - 51.7 / 60.7%
+   * - r20, make signoff from an empty build, gate copies and register lifts
+     - 390288d to the route, bbdcaf9 from the ECO on (runs/r20_clock_spread.rst)
+     - routed, ECO (3 rounds and a measurement), GDS, views, whole sign-off runs of both revisions
+     - +0.053 ns / 0 endpoints in sign-off (slow), both revisions
+     - met (+9.908 ns)
+     - met (+0.075 ns)
+     - 0
+     - 0 (KLayout deck), LVS clean
+     - 31,706 placed, 36,409 after the tree, repairs and ECO
+     - 51.7 / 60.7%
