@@ -130,6 +130,11 @@ set core [$block getCoreArea]
 # longer side of their box; while that gap is over gate_clone_gap with at least gate_clone_least loads on each
 # side, the side away from the gate gets a copy of it, with the same clock, enable and test enable inputs. Each
 # part is cut again the same way. Sign-off's equivalence proves clock gates as enables.
+# A smaller group stood alone too: in run 21 each slot's descriptor gate drove 16 block-count registers and the
+# slot's direction register, which placement put 500 to 700 um away, near the logic that reads it. The direction
+# register hung on the far end of a leaf net shared with four of the others, and its clock pin had the design's
+# worst slew (172.78 ps at the typical corner against a 150 ps limit). A gap over gate_clone_lone_gap therefore
+# gets a copy for the far group whatever its size, down to one register.
 proc gate_load_points {inst} {
   set points {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -145,16 +150,33 @@ proc widest_gap {points} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -real -index $axis $points]
-  set gap 0
-  set at 0
-  for {set index $::gate_clone_least} {$index <= [llength $sorted] - $::gate_clone_least} {incr index} {
-    set width [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-    if {$width > $gap} {
-      set gap $width
-      set at $index
+  set count [llength $sorted]
+  # Widest cut with gate_clone_least loads on each side, and widest cut of all
+  set group_gap 0
+  set group_at 0
+  set lone_gap 0
+  set lone_at 0
+  for {set index 1} {$index < $count} {incr index} {
+    set width [expr {([lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]) / double($::dbu)}]
+    if {$width > $lone_gap} {
+      set lone_gap $width
+      set lone_at $index
+    }
+    if {$index >= $::gate_clone_least && $index <= $count - $::gate_clone_least && $width > $group_gap} {
+      set group_gap $width
+      set group_at $index
     }
   }
-  return [list [expr {$gap / double($::dbu)}] [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
+  if {$lone_gap > $::gate_clone_lone_gap} {
+    set at $lone_at
+    set gap $lone_gap
+  } elseif {$group_gap > $::gate_clone_gap} {
+    set at $group_at
+    set gap $group_gap
+  } else {
+    return [list 0 {} {}]
+  }
+  return [list $gap [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
 }
 
 set gate_clones 0
@@ -166,11 +188,11 @@ set gate_queue [lmap inst [$block getInsts] {
 while {[llength $gate_queue]} {
   set gate_queue [lassign $gate_queue inst]
   set points [gate_load_points $inst]
-  if {[llength $points] < 2 * $gate_clone_least} {
+  if {[llength $points] < 2} {
     continue
   }
   lassign [widest_gap $points] gap first second
-  if {$gap <= $gate_clone_gap} {
+  if {![llength $first]} {
     continue
   }
   # The copy takes the side that does not hold the gate

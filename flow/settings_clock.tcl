@@ -14,9 +14,12 @@ set pin_clearance 30
 set repeater_spacing 1000
 set clock_gate_master sg13g2_slgcp_1
 # A clock gate whose registers stand in groups more than gate_clone_gap um apart gets a copy for each group of at
-# least gate_clone_least registers (flow/cts.tcl).
+# least gate_clone_least registers, and a group of any size more than gate_clone_lone_gap um from the rest gets one
+# too (flow/cts.tcl). Run 21's lone slot direction registers stood 496 to 693 um from their groups; the largest
+# lone gap under 400 um in that placement was 194 um.
 set gate_clone_gap 250
 set gate_clone_least 4
+set gate_clone_lone_gap 400
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tap_tree_root sg13g2_buf_8
 set tree_split_buffer sg13g2_buf_8
