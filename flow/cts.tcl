@@ -130,11 +130,6 @@ set core [$block getCoreArea]
 # longer side of their box; while that gap is over gate_clone_gap with at least gate_clone_least loads on each
 # side, the side away from the gate gets a copy of it, with the same clock, enable and test enable inputs. Each
 # part is cut again the same way. Sign-off's equivalence proves clock gates as enables.
-# A smaller group stood alone too: in run 21 each slot's descriptor gate drove 16 block-count registers and the
-# slot's direction register, which placement put 500 to 700 um away, near the logic that reads it. The direction
-# register hung on the far end of a leaf net shared with four of the others, and its clock pin had the design's
-# worst slew (172.78 ps at the typical corner against a 150 ps limit). A gap over gate_clone_lone_gap therefore
-# gets a copy for the far group whatever its size, down to one register.
 proc gate_load_points {inst} {
   set points {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -150,57 +145,21 @@ proc widest_gap {points} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -real -index $axis $points]
-  set count [llength $sorted]
-  # Widest cut with gate_clone_least loads on each side, and widest cut of all
-  set group_gap 0
-  set group_at 0
-  set lone_gap 0
-  set lone_at 0
-  for {set index 1} {$index < $count} {incr index} {
-    set width [expr {([lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]) / double($::dbu)}]
-    if {$width > $lone_gap} {
-      set lone_gap $width
-      set lone_at $index
-    }
-    if {$index >= $::gate_clone_least && $index <= $count - $::gate_clone_least && $width > $group_gap} {
-      set group_gap $width
-      set group_at $index
+  set gap 0
+  set at 0
+  for {set index $::gate_clone_least} {$index <= [llength $sorted] - $::gate_clone_least} {incr index} {
+    set width [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$width > $gap} {
+      set gap $width
+      set at $index
     }
   }
-  if {$lone_gap > $::gate_clone_lone_gap} {
-    set at $lone_at
-    set gap $lone_gap
-  } elseif {$group_gap > $::gate_clone_gap} {
-    set at $group_at
-    set gap $group_gap
-  } else {
-    return [list 0 {} {}]
-  }
-  return [list $gap [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
+  return [list [expr {$gap / double($::dbu)}] [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
 }
 
-set gate_clones 0
-set clone_report [open $out/reports/clock_gate_clones.txt w]
-set gate_queue [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
-  set inst
-}]
-while {[llength $gate_queue]} {
-  set gate_queue [lassign $gate_queue inst]
-  set points [gate_load_points $inst]
-  if {[llength $points] < 2} {
-    continue
-  }
-  lassign [widest_gap $points] gap first second
-  if {![llength $first]} {
-    continue
-  }
-  # The copy takes the side that does not hold the gate
-  lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
-  lassign [branch_centre $first] first_x first_y
-  lassign [branch_centre $second] second_x second_y
-  set moved [expr {abs($first_x - $gate_x) + abs($first_y - $gate_y) > abs($second_x - $gate_x) + abs($second_y - $gate_y) ?
-    $first : $second}]
+# A copy of a gate, with the same clock, enable and test enable inputs, for the given loads, placed at their centre
+proc copy_gate {inst moved} {
+  global block gate_clones
   set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_[incr gate_clones]"]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -220,9 +179,88 @@ while {[llength $gate_queue]} {
   lassign [branch_centre $moved] x y
   $clone setLocation [expr {int($x)}] [expr {int($y)}]
   $clone setPlacementStatus PLACED
+  return [list $clone $x $y]
+}
+
+set gate_clones 0
+set clone_report [open $out/reports/clock_gate_clones.txt w]
+set gate_queue [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  set inst
+}]
+while {[llength $gate_queue]} {
+  set gate_queue [lassign $gate_queue inst]
+  set points [gate_load_points $inst]
+  if {[llength $points] < 2 * $gate_clone_least} {
+    continue
+  }
+  lassign [widest_gap $points] gap first second
+  if {$gap <= $gate_clone_gap} {
+    continue
+  }
+  # The copy takes the side that does not hold the gate
+  lassign [pin_location [$inst findITerm GCLK]] gate_x gate_y
+  lassign [branch_centre $first] first_x first_y
+  lassign [branch_centre $second] second_x second_y
+  set moved [expr {abs($first_x - $gate_x) + abs($first_y - $gate_y) > abs($second_x - $gate_x) + abs($second_y - $gate_y) ?
+    $first : $second}]
+  lassign [copy_gate $inst $moved] clone x y
   puts $clone_report [format "%s: %d of %d loads to %s at %.0f %.0f um, %.0f um gap" [$inst getName] \
     [llength $moved] [llength $points] [$clone getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $gap]
   lappend gate_queue $inst $clone
+}
+
+# Stray registers of a gate
+# The cut above needs a wide gap on one axis with four registers on each side, and leaves registers that stand
+# apart from all of their gate's others. In run 21 each slot's direction register stood 500 to 700 um from the
+# slot's 16 other descriptor registers, hung on the far end of a leaf net shared with four of them, and had the
+# design's worst clock slew (172.78 ps at the typical corner against a 150 ps limit). In run 22's first route the
+# tree under u_dma.u_sg_fetch.u_low_gate put five fetch_entry registers, 250 to 650 um apart, on one leaf net
+# (0.46 ns of slew at the slow corner), and its sibling gate's copy hung list_ram_wdata[19], 240 um below the rest,
+# on a leaf 420 um away. Each gate's loads are therefore joined into groups in which every load has another
+# within gate_clone_link um; the largest group keeps the gate and every other group gets a copy.
+proc find_group {groups_name index} {
+  upvar 1 $groups_name groups
+  while {$groups($index) != $index} {
+    set index $groups($index)
+  }
+  return $index
+}
+
+proc link_groups {points limit} {
+  set count [llength $points]
+  for {set index 0} {$index < $count} {incr index} {
+    set group($index) $index
+  }
+  for {set first 0} {$first < $count} {incr first} {
+    lassign [lindex $points $first] first_x first_y
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      lassign [lindex $points $second] second_x second_y
+      if {hypot($first_x - $second_x, $first_y - $second_y) <= $limit} {
+        set group([find_group group $first]) [find_group group $second]
+      }
+    }
+  }
+  set groups [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    dict lappend groups [find_group group $index] [lindex $points $index]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set points [gate_load_points $inst]
+  if {[llength $points] < 2} {
+    continue
+  }
+  set groups [link_groups $points [expr {$gate_clone_link * $dbu}]]
+  foreach moved [lrange $groups 1 end] {
+    lassign [copy_gate $inst $moved] clone x y
+    puts $clone_report [format "%s: %d of %d loads to %s at %.0f %.0f um, apart from the rest" [$inst getName] \
+      [llength $moved] [llength $points] [$clone getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
 }
 puts $clone_report "clock gate clones $gate_clones"
 close $clone_report

@@ -14,12 +14,13 @@ set pin_clearance 30
 set repeater_spacing 1000
 set clock_gate_master sg13g2_slgcp_1
 # A clock gate whose registers stand in groups more than gate_clone_gap um apart gets a copy for each group of at
-# least gate_clone_least registers, and a group of any size more than gate_clone_lone_gap um from the rest gets one
-# too (flow/cts.tcl). Run 21's lone slot direction registers stood 496 to 693 um from their groups; the largest
-# lone gap under 400 um in that placement was 194 um.
+# least gate_clone_least registers. After that, a gate's loads are joined into groups in which each has another
+# within gate_clone_link um, and every group but the largest gets a copy (flow/cts.tcl). The leaf clusters are
+# sink_cluster_diameter across; a register farther than twice that from all of its gate's others stood alone on a
+# long leaf wire in runs 21 and 22.
 set gate_clone_gap 250
 set gate_clone_least 4
-set gate_clone_lone_gap 400
+set gate_clone_link 200
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tap_tree_root sg13g2_buf_8
 set tree_split_buffer sg13g2_buf_8
