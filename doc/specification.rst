@@ -1040,8 +1040,15 @@ and, 400 um away, nine ``fetch_entry`` registers, which once routed were the
 latest ``core_clk`` sinks (2.544 ns at the slow corner, 0.08 ns after any
 other register) and set a spread of 0.699 ns. At the placement of runs 19
 and 20 the rule copies three gates: that one, ``u_dat.u_word_gate`` and
-``u_regs.u_direct_argument``'s gate. Sign-off's equivalence check proves
-clock gates as enables, copies included.
+``u_regs.u_direct_argument``'s gate. After those cuts, each gate's loads are
+joined into groups in which every load has another within 200 um, and every
+group but the largest gets a copy of the gate at its centre. The cut alone
+left stray registers on long leaf nets: a slot's direction register 500 to
+700 um from its 16 block count registers in run 21 (172.78 ps of clock slew
+at the typical corner, against 150 ps), and in run 22's first route five
+``fetch_entry`` registers 250 to 650 um apart on one leaf (0.46 ns at the
+slow corner). At run 22's placement the two rules make 47 copies. Sign-off's
+equivalence check proves clock gates as enables, copies included.
 
 Before the taps are placed, a register with fewer than eight of its cluster's
 sinks within 200 um moves to the cluster's centre, so that no leaf net of the
@@ -1395,8 +1402,8 @@ sinks, although its wires are routed again.
 Open items
 ----------
 
-These points of the RTL as it stands, and of the layouts of run 21 of the
-run records (both revisions), differ from the
+These points of the RTL as it stands, and of the layouts of runs 20 to 22
+of the run records, differ from the
 requirements, the plan or the models, or leave a hazard to software. Each
 needs a decision. A failed CMD44 or CMD45 response and a reset in the middle
 of a response are settled as rules for software (Monal-CQE interface,

@@ -1,0 +1,100 @@
+Run 22: clock gate copies for stray registers, and the layout of both revisions
+===============================================================================
+
+Run 22 lays out the repaired RTL again, from the frozen outline of 09224ca,
+after two changes to the gate copies at clock tree synthesis. Both runs below
+are ``make signoff FLOW_THREADS=8`` in the local clone and build folder
+that ran run 21, moved forward to the commit named; make reran each stage
+whose inputs changed.
+
+First attempt, at 87380c7
+-------------------------
+
+Run 21 missed the clock slew limit at four slot direction registers, each
+500 to 700 um from its slot's 16 other descriptor registers. Commit 87380c7
+gave a gate copy to a group of any size more than 400 um from the rest of
+its gate's registers. On run 21's stitched placement that rule made 37
+copies, and with placement parasitics the worst ``core_clk`` pin slew at the
+slow corner fell from 0.275 ns to 0.147 ns.
+
+The frozen outline (09224ca) changed the placement, so synthesis, the
+floorplan, placement and stitching ran again at a9436d1 (global placement
+199 s, placement 413 s); the clock tree and later stages ran at 87380c7.
+In this placement the slot direction registers stood close enough to their
+groups that the rule made only 6 copies, and after clock tree synthesis the
+worst clock pin slew read 0.195 ns (placement parasitics, slow corner), 27
+pins over 0.15 ns. Repair left setup at +0.081 ns. Global route (1,220 s):
+no overflow, setup -0.492 ns / -9.663 ns (worst ``u_cdc.core_link`` to
+``u_dma.g_context[0].u_context.issued_blocks[15]``), hold +0.220 ns slow and
++0.076 ns fast. The route took 4,035 s (55 antenna nets after the first
+pass, 7 after the second). The ECO's first round read:
+
+.. code-block:: text
+
+   round 1 input route setup_wns -0.543 setup_tns -25.363 hold_wns 0.046 electrical 33 antennas 2 core_lead 0.862 card_lead 0.545 core_spread 0.862 card_spread 0.545 trims 18 skew_trims 282 lifts 1160 splits 9 cap_splits 5 leaf_moves 4
+
+On the route's extraction at the slow corner the latest ``core_clk``
+registers were ``list_ram_wdata`` (2.66 to 2.74 ns, against 2.1 to 2.4 ns for
+most), and the worst clock pin slews were five ``u_dma.fetch_entry``
+registers (0.36 to 0.46 ns) and ``list_ram_wdata[19]`` (0.256 ns), 40 pins
+over 0.15 ns. The tree below ``u_dma.u_sg_fetch.u_low_gate`` had put
+``fetch_entry[2]``, ``[6]``, ``[9]``, ``[13]`` and ``[14]``, at 253 771,
+258 797, 703 994, 489 1009 and 887 865 um, on one leaf driven from 672 619
+um; no single gap between the gate's registers was over 250 um, so the
+widest-gap cut left them together. The copy of ``u_wdata_gate`` held
+``list_ram_wdata[19]`` at 300 336 um, 240 um below the rest of its group,
+and the tree hung it on a leaf at 454 752 um. The run was stopped in the
+ECO's first round.
+
+Gate copies by group
+--------------------
+
+Commit 46aebdb replaces 87380c7's rule: after the widest-gap cuts, each
+gate's registers are joined into groups in which every register has another
+within 200 um (twice the leaf cluster diameter), the largest group keeps the
+gate, and every other group gets a copy placed at its centre. On run 22's
+stitched placement this made 47 copies (42 of them by group: stray slot
+direction and block count registers, the three ``fetch_entry`` strays and
+the two ``list_ram_wdata`` strays). With placement parasitics at the slow
+corner the worst ``core_clk`` pin slew fell from 0.195 ns to 0.146 ns, with
+no pin over 0.15 ns. The gate copies share their gate's enable and test
+enable nets, so each enable has more loads; sign-off's equivalence proves
+clock gates as enables.
+
+Second attempt, at 46aebdb
+--------------------------
+
+The same clone and build folder, moved to 46aebdb: stitching ran again (its
+settings file changed), then the clock tree and every later stage. Repair
+after the tree: setup +0.064 ns, hold +0.228 ns slow and +0.080 ns fast,
+37,855 cells. Global route (1,035 s): no overflow, setup -0.638 ns /
+-13.925 ns, hold +0.220 ns slow and +0.068 ns fast; the worst paths end at
+the DMA contexts' ``issued_blocks`` counters (from ``u_cdc.core_link`` and
+``slot_busy``, through a 16-bit increment) and at ``u_dma.burst_address``.
+Detailed routing started with that miss, on the record of runs 20 and 21,
+whose ECO gained 0.45 ns on the route's extraction. The route took 4,620 s
+(antenna repair in three rounds: 8, 1 and 0 nets) and ended with no DRC
+violation and no antenna.
+
+On the route's extraction at the slow corner the worst clock pin slew was
+0.133 ns (``u_queue.blocks[474]``), with no pin over 0.15 ns (40 in the
+first attempt). The ECO rounds:
+
+.. code-block:: text
+
+   round 1 input route setup_wns -0.707 setup_tns -35.042 hold_wns -0.013 electrical 15 antennas 0 core_lead 0.554 card_lead 0.531 core_spread 0.554 card_spread 0.531 trims 16 skew_trims 94 lifts 0 splits 6 cap_splits 2 leaf_moves 1
+   round 2 input eco_1 setup_wns -0.049 setup_tns -0.129 hold_wns 0.041 electrical 0 antennas 0 core_lead 0.291 card_lead 0.302 core_spread 0.462 card_spread 0.326 trims 1 skew_trims 5 lifts 0 splits 0 cap_splits 0 leaf_moves 0
+   round 3 input eco_2 setup_wns -0.017 setup_tns -0.017 hold_wns 0.052 electrical 0 antennas 0 core_lead 0.309 card_lead 0.294 core_spread 0.479 card_spread 0.326 trims 2 skew_trims 2 lifts 0 splits 0 cap_splits 0 leaf_moves 0
+   round 4 input eco_3 setup_wns 0.033 setup_tns 0.000 hold_wns 0.052 electrical 0 antennas 0 core_lead 0.198 card_lead 0.299 core_spread 0.482 card_spread 0.325 trims 0 skew_trims 0 lifts 0 splits 0 cap_splits 0 leaf_moves 0
+
+On the route's extraction the worst setup paths started at
+``desc_read_data[11]`` and ended at the slot result clock gates' enables
+(``u_queue.g_slot[16].u_result_gate``, -0.707 ns) and at ``slot_failed`` and
+``completion``; a clock gate's enable is due at the gate's own clock pin, which
+the tree reaches before the registers behind it.
+
+The ECO took 3,366 s (three repair rounds and a measurement) and chose
+``eco_3``. The flow's final report: setup +0.033 ns at the slow corner,
+card_clk +9.154 ns, hold +0.230 ns slow and +0.052 ns fast, AXI inputs
++1.131 ns and outputs +1.569 ns, 38,699 cells of which 9,319 buffers, cell
+area 712,152 um2, 61.7%. The routed layout is ``runs/r22_routed.png``.

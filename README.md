@@ -9,10 +9,10 @@ block banks to a data engine that drives eight DAT lines in High Speed DDR at
 50 MHz. The core runs at 133.3 MHz (7.5 ns), the card side at 50 MHz (20 ns),
 and the block holds about 31,000 cells and 12 SRAM macros in one flat level.
 
-![Routed layout, run 20](runs/r20_routed.png)
+![Routed layout, run 22](runs/r22_routed.png)
 
-The routed layout of run 20: the eight data banks form the north band, the
-descriptor, progress and scatter-gather RAMs stand in the southwest, and the
+The routed layout of run 22, revision A of the repaired RTL: the eight data
+banks form the north band, the descriptor, progress and scatter-gather RAMs stand in the southwest, and the
 logic fills the rest of the core. Each bank row's channel runs through both
 columns. Its port A word mux stands in the gap between the columns and its
 port B word mux in the east corridor, so port A traffic passes the gap and
@@ -37,21 +37,22 @@ of lines and 98.37% of branches, 28 of 30 mutants caught in all modules and
 `NUM_CONTEXTS` 2 to 8, the bound assertions on faulty copies, the formal
 runs, the software rules and the protocol models.
 
-The repaired RTL needs a new layout of both revisions, and it has none that
-passes sign-off yet. Run 21 (runs/r21_rtl_repairs.rst), `make signoff
-FLOW_THREADS=8` in a fresh clone with an empty build folder, was stopped
-twice. Its first route (at 80ff6ff) had a clock tree across the southwest
-RAM block, which commit ea17697 prevents. From the clock tree on at ea17697
-it reached an ECO result with setup +0.006 ns, hold +0.026 ns and clock
-spreads of 0.353 ns (core_clk) and 0.338 ns (card_clk), and revision A's
-`signoff run --record` passed 26 checks and failed three: the die area
-(3.0287e+06 um2 against at most 3,016,300, since the floorplan sized the core
-at 52% of the grown RTL), the IR drop check (the supply feed points were off
-the moved grid), and clock slew at the typical corner (172.78 ps against 150
-ps at four slot descriptor registers). Commit 09224ca keeps the frozen
-outline, and the next run starts from the floorplan.
+The repaired RTL has a new layout of revision A (run 22,
+runs/r22_stray_registers.rst), and it has not yet passed sign-off as a
+whole. Run 21 missed the clock slew limit (172.78 ps at the typical corner
+against 150 ps) at slot direction registers that stood far from their clock
+gate's other registers. Commit 46aebdb gives every such group of registers,
+more than 200 um from the rest of its gate's registers, a copy of the gate.
+Run 22 (`make signoff FLOW_THREADS=8` at 46aebdb, stages up to placement
+from a9436d1 with the same inputs, in the frozen outline of 09224ca) routed
+with no DRC violation and no antenna; its ECO ended at setup +0.033 ns and
+hold +0.052 ns with clock spreads of 0.482 ns (core_clk) and 0.325 ns
+(card_clk), and on the route's extraction no clock pin was over 0.15 ns of
+slew at the slow corner. Revision A's `signoff run --record` on it and
+revision B's ECO were running when this README was written; their results
+are not in it.
 
-Until the repaired RTL has a layout through sign-off, the figures below are
+Until the repaired RTL has a layout through sign-off, the tables below are
 those of run 20, the layout of the RTL before the repairs (57e9eba), and they
 do not describe the repaired design. Release 1.0 is not marked.
 
@@ -148,15 +149,8 @@ under the scheme that describes it; on a netlist of the RTL before the
 repairs the crossings check passes and matches every listed name.
 
 Open:
-- the layout of the repaired RTL, both revisions, and their sign-off with
-  `signoff run --record` and `--release` (see Status); release 1.0 waits for
-  it. Revision B has not been made on a layout of the repaired RTL;
-- the clock slew at the slot descriptors' clock trees (172.78 ps at the
-  typical corner in run 21, against 150 ps). Its cause is a slot's direction register
-  placed about 750 um from its gate and the slot's 16 other descriptor
-  registers, which the gate copy at clock tree synthesis leaves alone since
-  it needs four registers on the far side; a larger driver alone did not
-  lower it in a trial (runs/r21_rtl_repairs.rst);
+- the sign-off of the repaired RTL's layout, both revisions, with `signoff
+  run --record` and `--release` (see Status); release 1.0 waits for it;
 - `discard_behind_pair`, `two_discards` and `reset_ring_fill` fail and are
   listed misses (`make bench-misses`, 0 of 3 at three contexts). The first two
   let two executes pass between a discard and its CMD48 (one behind a pair
