@@ -98,3 +98,39 @@ The ECO took 3,366 s (three repair rounds and a measurement) and chose
 card_clk +9.154 ns, hold +0.230 ns slow and +0.052 ns fast, AXI inputs
 +1.131 ns and outputs +1.569 ns, 38,699 cells of which 9,319 buffers, cell
 area 712,152 um2, 61.7%. The routed layout is ``runs/r22_routed.png``.
+
+Sign-off of revision A
+----------------------
+
+``signoff run signoff/monal_cqe.toml -D flow=build/flow -j 4 --record`` on
+run 22's build, with its own output folder:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 630 s
+   PASS  ir           2 of 2 items passed, 817 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_dat_mbps=84.93 synth_cells=25155 die_area_um2=3.0163e+06 core_area_um2=2.8695e+06 cell_area_um2=7.1215e+05 wire_length_um=3.6653e+06 power_mw=40.463 period_ns=7.5 setup_slack_ns=0.032941 hold_slack_ns=0.042026 timed_endpoints=32946 exceptions=16 excepted_endpoints=9954 max_delays_ns=57.5
+   SIGNOFF PASS monal_cqe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed. The three misses of run 21 are met: clock slew 85.7 ps
+at the typical corner (``axi_bready``, 0 of 5,409 pins over 150 ps), IR drop
+0.0945% (VSS) and 0.086% (VDD) with the committed feed points, and the die
+at 3,016,286 um2. Setup +0.033 ns at the slow corner (``completion[29]`` to
+``u_queue.eligible_any``), hold +0.042 ns at the fast corner, clock skew
+0.459 ns, insertion 2.224 ns mean at the slow corner, DRC 0, LVS 12 of 12,
+gate-level simulation 24 of 24, 40.46 mW. ``make signoff``'s own sign-off
+run on the same build, which compares the record, ended ``SIGNOFF PASS
+monal_cqe: 30 passed``, and the project's checks passed 5 of 5 (scan shift
+through all eight chains, X check, clock tree, utilization, TopMetal2).
+
+Crossings on revision A's final netlist: 10 of 10 items, no unlisted
+crossing; 667 qualified by the command toggle, 128 by the response toggle
+(``card_rsp_data`` 88, ``card_rsp_argument`` 32, ``card_rsp_status`` 5,
+``card_phase_error`` 3), 39 synchroniser (13 levels and toggles, 24 of the
+Gray counts, 2 of the link levels) and 8 reset crossings, the same as on
+run 21's netlist.
+
+Revision A's ``--release`` run and revision B's sign-off were still running
+when this record was written.

@@ -1,18 +1,18 @@
 name,figure,value
 monal_cqe,bench_dat_mbps,84.93
-monal_cqe,cell_area_um2,683191
+monal_cqe,cell_area_um2,712152
 monal_cqe,core_area_um2,2.86949e+06
 monal_cqe,die_area_um2,3.01629e+06
-monal_cqe,excepted_endpoints,10344
+monal_cqe,excepted_endpoints,9954
 monal_cqe,exceptions,16
-monal_cqe,hold_slack_ns,0.075239
+monal_cqe,hold_slack_ns,0.042026
 monal_cqe,max_delays_ns,57.5
 monal_cqe,period_ns,7.5
-monal_cqe,power_mw,38.2705
-monal_cqe,setup_slack_ns,0.052738
-monal_cqe,synth_cells,23579
-monal_cqe,timed_endpoints,33109
-monal_cqe,wire_length_um,3.30524e+06
+monal_cqe,power_mw,40.4626
+monal_cqe,setup_slack_ns,0.032941
+monal_cqe,synth_cells,25155
+monal_cqe,timed_endpoints,32946
+monal_cqe,wire_length_um,3.66527e+06
 monal_cqe_revb,bench_dat_mbps,84.93
 monal_cqe_revb,cell_area_um2,683394
 monal_cqe_revb,core_area_um2,2.86949e+06

@@ -20,8 +20,8 @@ port B traffic the corridor.
 
 ## Status
 
-The design is not signed off. The RTL was repaired for seven faults found by
-driving the block at its ports (runs/r21_rtl_repairs.rst): a card reset alone
+Revision B is not signed off on the repaired RTL yet (see below). The RTL
+was repaired for seven faults found by driving the block at its ports (runs/r21_rtl_repairs.rst): a card reset alone
 could report a refused write as written, a failed CMD46 or CMD47 response
 (DR-18) and the data errors that leave the card mid-transfer let the next
 execute go into the card's data phase, `POLL_INTERVAL` 0 starved new pairs, a
@@ -37,73 +37,75 @@ of lines and 98.37% of branches, 28 of 30 mutants caught in all modules and
 `NUM_CONTEXTS` 2 to 8, the bound assertions on faulty copies, the formal
 runs, the software rules and the protocol models.
 
-The repaired RTL has a new layout of revision A (run 22,
-runs/r22_stray_registers.rst), and it has not yet passed sign-off as a
-whole. Run 21 missed the clock slew limit (172.78 ps at the typical corner
-against 150 ps) at slot direction registers that stood far from their clock
-gate's other registers. Commit 46aebdb gives every such group of registers,
-more than 200 um from the rest of its gate's registers, a copy of the gate.
-Run 22 (`make signoff FLOW_THREADS=8` at 46aebdb, stages up to placement
-from a9436d1 with the same inputs, in the frozen outline of 09224ca) routed
-with no DRC violation and no antenna; its ECO ended at setup +0.033 ns and
-hold +0.052 ns with clock spreads of 0.482 ns (core_clk) and 0.325 ns
-(card_clk), and on the route's extraction no clock pin was over 0.15 ns of
-slew at the slow corner. Revision A's `signoff run --record` on it and
-revision B's ECO were running when this README was written; their results
-are not in it.
+Revision A of the repaired RTL is signed off: run 22
+(runs/r22_stray_registers.rst), `make signoff FLOW_THREADS=8` at 46aebdb
+(stages up to placement from a9436d1 with the same inputs, in the frozen
+outline of 09224ca), and `signoff run --record` on its build gave SIGNOFF
+PASS (29 checks passed, record not compared as it wrote the figures);
+`make signoff`'s own sign-off run on the same build, record included, gave
+SIGNOFF PASS with 30 checks, and the project's checks passed 5 of 5. Run 21
+had missed the clock slew limit (172.78 ps at the typical corner against
+150 ps) at slot direction registers that stood far from their clock gate's
+other registers; commit 46aebdb gives every group of registers more than
+200 um from the rest of its gate's registers a copy of the gate, and run
+22's worst clock pin reads 85.7 ps.
 
-Until the repaired RTL has a layout through sign-off, the tables below are
-those of run 20, the layout of the RTL before the repairs (57e9eba), and they
-do not describe the repaired design. Release 1.0 is not marked.
+Revision A's `signoff run --release` and revision B's sign-off on run 22
+were running when this README was written, and their results are not in
+it. Revision B's table below is still run 20's (the RTL before the repairs),
+and release 1.0 is not marked.
 
 ## Targets and results, revision A
 
-Revision A, `NUM_CONTEXTS` = 3, as laid out by run 20 from the RTL before the
-repairs. Figures are from run 20 (ECO and later
-stages at commit bbdcaf9, stages up to the route from 390288d with the same
-inputs): the sign-off command's runs on its build and the project's checks
-in its `make signoff`.
+Revision A, `NUM_CONTEXTS` = 3, the repaired RTL as laid out by run 22
+(runs/r22_stray_registers.rst; stages to placement at a9436d1, from
+stitching on at 46aebdb, same RTL and constraints as HEAD). Figures are from
+`signoff run --record` on run 22's build, which passed (SIGNOFF PASS, 29
+checks), from `make signoff`'s own sign-off run on the same build (SIGNOFF
+PASS, 30 checks, record included) and from the project's checks in that
+`make signoff` (5 of 5 pass).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sustained DAT throughput | at least 80 MB/s | 84.93 MB/s | run 20 | met |
-| bench runs | all pass, under 40 s together | 16 of 16 items pass in sign-off | run 20 | met |
-| coverage, lines and branches | at least 90% | 99.23% lines, 98.36% branches | run 20 | met |
-| mutants, all modules | at least 85% | 27 of 30 caught (90%), 2 proved equivalent | run 20 | met |
-| mutants, control logic | at least 70% | 19 of 20 caught (95%), 1 set aside | run 20 | met |
-| placed cells | about 31,000 | 31,706 placed, 36,409 after the tree, repairs and ECO (23,579 at synthesis, as sign-off counts them) | run 20 | met at placement |
-| global route | no overflow | 0 | run 20 | met |
-| detailed route | no violation | 0, and `routing` passes in sign-off | run 20 | met |
-| DRC (KLayout deck) | no violation | 0 | run 20 | met; the block is not filled |
-| LVS | clean | 12 of 12 items pass | run 20 | met |
-| static IR drop | at most 2% per rail | 0.088% (1.05 mV) | run 20 | met |
-| power, workload at the typical corner | reported | 38.27 mW | run 20 | reported |
-| core_clk setup, every corner and mode | no violation | +0.053 ns at the slow corner in func mode; +2.224 ns typical, +2.906 ns fast; +2.643 ns in shift mode | run 20 | met |
-| card_clk setup | no violation | met (+9.908 ns, flow's final report) | run 20 | met |
-| hold, every corner and mode | no violation | met (+0.075 ns worst, fast corner) | run 20 | met |
-| AXI port setup slack | at least 0.8 ns | +1.043 ns in, +1.737 ns out (flow's final report, slow) | run 20 | met |
-| clock insertion delay, every corner | at most 3.0 ns | core_clk 2.350 ns, card_clk 2.046 ns at the slow corner (project's script) | run 20 | met |
-| clock skew per domain, SRAM pins included | at most 0.6 ns | core_clk 0.480 ns at the slow corner in both modes (typical 0.340, fast 0.232); card_clk 0.299 ns (0.193, 0.121); SRAM lead 0.248 ns core, 0.218 ns card | run 20 (project's script) | met |
-| clock slew | at most 150 ps | 111 ps worst at the typical corner | run 20 | met |
-| electrical (slew, load, fanout) | no violation | none | run 20 | met |
-| antenna | no violation | none | run 20 | met |
-| gate-level simulation | all runs pass | 24 of 24 | run 20 | met |
-| scan chains | 8, one domain each, balanced | 6 core chains, 2 card chains; shift simulation through all eight passes | run 20 (project's script) | met |
-| outline | 1:1.2, 52% starting utilization, die at most 3,016,300 um2 | die 1586.40 x 1901.34 um (3,016,286 um2), core 1546.08 x 1855.98 um, 51.7% | run 20 | met |
+| sustained DAT throughput | at least 80 MB/s | 84.93 MB/s | run 22 | met |
+| bench runs | all pass, under 40 s together | 16 of 16 items pass in sign-off, 38.8 s | run 22 | met |
+| coverage, lines and branches | at least 90% | 99.23% lines, 98.37% branches | run 22 | met |
+| mutants, all modules | at least 85% | 28 of 30 caught (93.3%), 2 proved equivalent | run 22 | met |
+| mutants, control logic | at least 70% | 19 of 20 caught (95%), 1 set aside | run 22 | met |
+| placed cells | about 31,000 | 33,671 placed, 38,699 after the tree, repairs and ECO (25,155 at synthesis, as sign-off counts them) | run 22 | met at placement |
+| global route | no overflow | 0 | run 22 | met |
+| detailed route | no violation | 0, and `routing` passes in sign-off | run 22 | met |
+| DRC (KLayout deck) | no violation | 0 | run 22 | met; the block is not filled |
+| LVS | clean | 12 of 12 items pass | run 22 | met |
+| static IR drop | at most 2% per rail | 0.0945% (1.13 mV, VSS), 0.086% VDD | run 22 | met |
+| power, workload at the typical corner | reported | 40.46 mW | run 22 | reported |
+| core_clk setup, every corner and mode | no violation | +0.033 ns at the slow corner in func mode; +2.383 ns typical, +2.914 ns fast; +2.578 ns in shift mode | run 22 | met |
+| card_clk setup | no violation | met (+9.154 ns, flow's final report) | run 22 | met |
+| hold, every corner and mode | no violation | met (+0.042 ns worst, fast corner) | run 22 | met |
+| AXI port setup slack | at least 0.8 ns | +1.131 ns in, +1.569 ns out (flow's final report, slow); outputs +1.492 ns in sign-off | run 22 | met |
+| clock insertion delay, every corner | at most 3.0 ns | core_clk 2.448 ns, card_clk 2.103 ns at the slow corner (project's script) | run 22 | met |
+| clock skew per domain, SRAM pins included | at most 0.6 ns | core_clk 0.459 ns at the slow corner in both modes (typical 0.302, fast 0.212); card_clk 0.310 ns (0.194, 0.113); SRAM lead 0.189 ns core, 0.285 ns card | run 22 (project's script) | met |
+| clock slew | at most 150 ps | 85.7 ps worst at the typical corner | run 22 | met |
+| electrical (slew, load, fanout) | no violation | none | run 22 | met |
+| antenna | no violation | none | run 22 | met |
+| gate-level simulation | all runs pass | 24 of 24 | run 22 | met |
+| scan chains | 8, one domain each, balanced | 6 core chains of 739, 2 card chains of 488 and 487; shift simulation through all eight passes | run 22 (project's script) | met |
+| outline | 1:1.2, 52% starting utilization, die at most 3,016,300 um2 | die 1586.40 x 1901.34 um (3,016,286 um2), core 1546.08 x 1855.98 um, 52.2% at the start, 61.7% placed | run 22 | met |
 
-At three contexts a core sized at 52% would be 10 um narrower than the bank
-band, so the floorplan widens it to the smallest 1:1.2 core that holds the
-band, which starts at 51.7%.
+The outline is the one frozen at RTL freeze: at three contexts a core sized
+at 52% would be narrower than the bank band, so the floorplan keeps the
+smallest 1:1.2 core that holds the band.
 
-The flow's last ECO measurement and sign-off agree (+0.053 ns in both). The
-worst path is now `u_queue.discard_flag[21]` to `u_dma.burst_address[43]`.
-The one-cycle oldest-ready choice (`u_queue.chosen_slot` from
-`discard_request`, about 1.2 mm through two fan-outs of 32) is still closed
-by useful skew at `chosen_slot`, at +0.057 ns for `chosen_slot[1]` and
-+0.080 ns for `chosen_slot[0]` on run 20's final extraction
-(runs/r18_incremental_eco.rst).
+The worst setup path in sign-off is `completion[29]` to
+`u_queue.eligible_any` (+0.033 ns). On the route's extraction, before the
+ECO, the worst paths ran from `desc_read_data[11]` to the slot result clock
+gates' enables and from the queue to the DMA contexts' `issued_blocks`
+counters; the ECO's three rounds closed them.
 
 ## Targets and results, revision B
+
+This table is still run 20's, the RTL before the repairs: revision B's
+sign-off on run 22 had not ended when it was written.
 
 Revision B, as made by run 20 on run 20's revision A, is the ECO on revision
 A's routed database that moves the 38 PHY
@@ -145,12 +147,16 @@ the surviving mutants (`make formal`, 6 of 6 as expected), the bench on RTL
 that reads one list entry too many (`make bench-bad`, caught), the runs for
 the rules left to software (`make software-rules`, 18 of 18 as expected) and
 lint. The sign-off crossing entries of both revisions now put each crossing
-under the scheme that describes it; on a netlist of the RTL before the
-repairs the crossings check passes and matches every listed name.
+under the scheme that describes it. On revision A's final netlist of run 22
+the crossings check passes 10 of 10 items with no unlisted crossing: 667
+crossings qualified by the command toggle, 128 by the response toggle
+(`card_rsp_data` 88, `card_rsp_argument` 32, `card_rsp_status` 5,
+`card_phase_error` 3), 39 synchroniser crossings and 8 reset crossings.
+Revision A of the repaired RTL is signed off (run 22).
 
 Open:
-- the sign-off of the repaired RTL's layout, both revisions, with `signoff
-  run --record` and `--release` (see Status); release 1.0 waits for it;
+- revision B's sign-off on run 22, and both revisions' `signoff run
+  --release` (see Status); release 1.0 waits for them;
 - `discard_behind_pair`, `two_discards` and `reset_ring_fill` fail and are
   listed misses (`make bench-misses`, 0 of 3 at three contexts). The first two
   let two executes pass between a discard and its CMD48 (one behind a pair
