@@ -132,5 +132,40 @@ crossing; 667 qualified by the command toggle, 128 by the response toggle
 Gray counts, 2 of the link levels) and 8 reset crossings, the same as on
 run 21's netlist.
 
-Revision A's ``--release`` run and revision B's sign-off were still running
-when this record was written.
+
+``signoff run ... --release`` on the same build (own output folder):
+``SIGNOFF PASS monal_cqe: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, record 16 of 16 items.
+
+Revision B
+----------
+
+``make signoff`` then made revision B on run 22's routed revision A
+(``flow/revb``: pins, AXI budgets, route, final, GDS, views; the route took
+its usual stage time) and ran its sign-off:
+
+.. code-block:: text
+
+   FAIL  record       11 of 17 items passed, 0 s
+           fail cell_area_um2: 7.1249e+05, recorded as 6.8339e+05 (within 1.37e+04)
+           fail eco_cells_pct: 0.049083, recorded as 0.021963 (within 0.000439)
+           fail excepted_endpoints: 9954, recorded as 10344 (within 0.02)
+           fail power_mw: 40.496, recorded as 38.292 (within 0.766)
+           fail synth_cells: 25155, recorded as 23579 (within 472)
+           fail wire_length_um: 3.7022e+06, recorded as 3.3401e+06 (within 6.68e+04)
+   SIGNOFF FAIL monal_cqe_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The record still held run 20's revision B, made from the RTL before the
+repairs. Every other check passed: equivalence with the synthesised netlist
+of the repaired RTL (5,409 of 5,409 registers, 181 of 181 outputs, 3,584 of
+3,584 macro inputs), frozen items (0 changes in ports, logic, clock tree,
+placement, pins, pin order and outline), ECO cells 0.049% (at most 3%),
+setup +0.033 ns and hold +0.080 ns, AXI outputs +0.792 ns at the slow
+corner against the 4.1 ns budget, clock slew 85.7 ps, IR 0.0945%, DRC 0,
+LVS 12 of 12, antenna 0, gate-level simulation 24 of 24. Crossings on
+revision B's final netlist: 10 of 10 items, no unlisted crossing, 667
+qualified by the command toggle, 128 by the response toggle, 39
+synchroniser and 8 reset crossings, the same as revision A's. The project's
+checks on revision B passed 5 of 5, and its floorplan check with the PHY
+edge north passed. Revision B's ``signoff run --record`` was started after
+this.

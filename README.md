@@ -50,10 +50,15 @@ other registers; commit 46aebdb gives every group of registers more than
 200 um from the rest of its gate's registers a copy of the gate, and run
 22's worst clock pin reads 85.7 ps.
 
-Revision A's `signoff run --release` and revision B's sign-off on run 22
-were running when this README was written, and their results are not in
-it. Revision B's table below is still run 20's (the RTL before the repairs),
-and release 1.0 is not marked.
+Revision A's `signoff run --release` on the same build also gave SIGNOFF
+PASS (30 checks, record included). Revision B, the ECO on run 22's routed
+revision A, passed 30 of 31 checks of `make signoff`'s sign-off run
+(equivalence with the repaired RTL, frozen items, clocks, crossings, DRC,
+LVS, IR and the rest) and failed only record, whose figures were still
+those of run 20's revision B; revision B's `signoff run --record` was
+running when this README was written, and its `--release` run was not
+started. Revision B's table below is still run 20's, and release 1.0 is not
+marked.
 
 ## Targets and results, revision A
 
@@ -155,8 +160,8 @@ crossings qualified by the command toggle, 128 by the response toggle
 Revision A of the repaired RTL is signed off (run 22).
 
 Open:
-- revision B's sign-off on run 22, and both revisions' `signoff run
-  --release` (see Status); release 1.0 waits for them;
+- revision B's `signoff run --record` and `--release` on run 22 (see
+  Status); release 1.0 waits for them;
 - `discard_behind_pair`, `two_discards` and `reset_ring_fill` fail and are
   listed misses (`make bench-misses`, 0 of 3 at three contexts). The first two
   let two executes pass between a discard and its CMD48 (one behind a pair
