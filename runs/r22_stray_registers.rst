@@ -167,5 +167,17 @@ revision B's final netlist: 10 of 10 items, no unlisted crossing, 667
 qualified by the command toggle, 128 by the response toggle, 39
 synchroniser and 8 reset crossings, the same as revision A's. The project's
 checks on revision B passed 5 of 5, and its floorplan check with the PHY
-edge north passed. Revision B's ``signoff run --record`` was started after
-this.
+edge north passed.
+
+``signoff run signoff/monal_cqe_revb.toml -D flow=build/flow -D
+revb=build/flow/revb -j 8 --record`` on the same build (own output folder):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1684 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_dat_mbps=84.93 synth_cells=25155 die_area_um2=3.0163e+06 core_area_um2=2.8695e+06 cell_area_um2=7.1249e+05 wire_length_um=3.7022e+06 power_mw=40.496 period_ns=7.5 setup_slack_ns=0.032941 hold_slack_ns=0.079724 timed_endpoints=32946 exceptions=16 excepted_endpoints=9954 max_delays_ns=57.5 eco_cells_pct=0.049083
+   SIGNOFF PASS monal_cqe_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision B's ``--release`` run was started after this.

@@ -14,17 +14,17 @@ monal_cqe,synth_cells,25155
 monal_cqe,timed_endpoints,32946
 monal_cqe,wire_length_um,3.66527e+06
 monal_cqe_revb,bench_dat_mbps,84.93
-monal_cqe_revb,cell_area_um2,683394
+monal_cqe_revb,cell_area_um2,712488
 monal_cqe_revb,core_area_um2,2.86949e+06
 monal_cqe_revb,die_area_um2,3.01629e+06
-monal_cqe_revb,eco_cells_pct,0.0219629
-monal_cqe_revb,excepted_endpoints,10344
+monal_cqe_revb,eco_cells_pct,0.0490829
+monal_cqe_revb,excepted_endpoints,9954
 monal_cqe_revb,exceptions,16
-monal_cqe_revb,hold_slack_ns,0.073967
+monal_cqe_revb,hold_slack_ns,0.079724
 monal_cqe_revb,max_delays_ns,57.5
 monal_cqe_revb,period_ns,7.5
-monal_cqe_revb,power_mw,38.2917
-monal_cqe_revb,setup_slack_ns,0.052641
-monal_cqe_revb,synth_cells,23579
-monal_cqe_revb,timed_endpoints,33109
-monal_cqe_revb,wire_length_um,3.34011e+06
+monal_cqe_revb,power_mw,40.4958
+monal_cqe_revb,setup_slack_ns,0.032941
+monal_cqe_revb,synth_cells,25155
+monal_cqe_revb,timed_endpoints,32946
+monal_cqe_revb,wire_length_um,3.7022e+06

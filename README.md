@@ -20,9 +20,9 @@ port B traffic the corridor.
 
 ## Status
 
-Revision B is not signed off on the repaired RTL yet (see below). The RTL
-was repaired for seven faults found by driving the block at its ports (runs/r21_rtl_repairs.rst): a card reset alone
-could report a refused write as written, a failed CMD46 or CMD47 response
+Both revisions of the repaired RTL are signed off on run 22 (see below).
+The RTL was repaired for seven faults found by driving the block at its
+ports (runs/r21_rtl_repairs.rst): a card reset alone could report a refused write as written, a failed CMD46 or CMD47 response
 (DR-18) and the data errors that leave the card mid-transfer let the next
 execute go into the card's data phase, `POLL_INTERVAL` 0 starved new pairs, a
 stopped context could still issue a list read, a CMD48 behind a draining
@@ -52,13 +52,13 @@ other registers; commit 46aebdb gives every group of registers more than
 
 Revision A's `signoff run --release` on the same build also gave SIGNOFF
 PASS (30 checks, record included). Revision B, the ECO on run 22's routed
-revision A, passed 30 of 31 checks of `make signoff`'s sign-off run
-(equivalence with the repaired RTL, frozen items, clocks, crossings, DRC,
-LVS, IR and the rest) and failed only record, whose figures were still
-those of run 20's revision B; revision B's `signoff run --record` was
-running when this README was written, and its `--release` run was not
-started. Revision B's table below is still run 20's, and release 1.0 is not
-marked.
+revision A, is signed off too: its `signoff run --record` gave SIGNOFF PASS
+(30 checks, record written), with equivalence to the repaired RTL, the
+frozen items unchanged and 0.049% of cells added or moved. `make
+signoff`'s own revision B run, before that record existed, had passed every
+check but record, which still held run 20's figures. Revision B's
+`--release` run was running when this README was written. Release 1.0 is
+not marked.
 
 ## Targets and results, revision A
 
@@ -109,33 +109,30 @@ counters; the ECO's three rounds closed them.
 
 ## Targets and results, revision B
 
-This table is still run 20's, the RTL before the repairs: revision B's
-sign-off on run 22 had not ended when it was written.
-
-Revision B, as made by run 20 on run 20's revision A, is the ECO on revision
-A's routed database that moves the 38 PHY
+Revision B is the ECO on revision A's routed database that moves the 38 PHY
 pins to the north edge over the east corridor and checks the AXI ports at
 3.75 ns in and 4.1 ns out. Its route lays again only the nets that differ
 from revision A, so revision A's own paths keep their wires. Figures are
-from run 20: the sign-off command's runs on revision B's build in
-`build/flow/revb` and the project's checks.
+from run 22 (revision B made by `make signoff` on run 22's revision A):
+revision B's `signoff run --record` on that build, `make signoff`'s own
+revision B sign-off run and the project's checks on revision B.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| PHY pins on the north edge, over the east corridor | 38 nets | 38 pins over the corridor; the floorplan check with the PHY edge north is in the project's checks | run 20 | met |
-| frozen: clock tree, SRAM placement, outline, other pins, placement | unchanged | 0 changes in all kept items (ports, logic, clock tree, placement, pins, pin order, outline) | run 20 | met |
-| added plus moved instances | at most 3% of revision A's | 0.022% | run 20 | met |
-| equivalence with the unchanged RTL | proved | 5,372 of 5,372 registers, 181 of 181 outputs | run 20 | met |
-| AXI budgets 3.75 ns in, 4.1 ns out | no violation | +0.293 ns in, +1.037 ns out (flow's final report, slow); +1.031 ns out in sign-off | run 20 | met |
-| core_clk setup, every corner and mode | no violation | +0.053 ns at the slow corner in func mode, +1.474 ns typical, +2.156 ns fast | run 20 | met |
-| hold, every corner and mode | no violation | met (+0.074 ns worst, fast corner) | run 20 | met |
-| electrical | no violation | none | run 20 | met |
-| clock slew | at most 150 ps | 111 ps worst at the typical corner | run 20 | met |
-| clock skew per domain | at most 0.6 ns | core_clk 0.480 ns, card_clk 0.299 ns at the slow corner, both modes (project's script) | run 20 | met |
-| clock insertion delay | at most 3.0 ns | core_clk 2.350 ns, card_clk 2.046 ns at the slow corner | run 20 | met |
-| antenna, routing, DRC, LVS, IR drop | clean | 0 antenna nets, 0 DRC, LVS 12 of 12, IR 0.088% | run 20 | met |
-| scan shift, X check, utilization, TopMetal2 | pass | pass (project's checks) | run 20 | met |
-| bench, gate-level simulation, coverage, mutants | as revision A | pass | run 20 | met |
+| PHY pins on the north edge, over the east corridor | 38 nets | 38 pins over the corridor, 19 repeaters; the floorplan check with the PHY edge north is in the project's checks | run 22 | met |
+| frozen: clock tree, SRAM placement, outline, other pins, placement | unchanged | 0 changes in all kept items (ports, logic, clock tree, placement, pins, pin order, outline) | run 22 | met |
+| added plus moved instances | at most 3% of revision A's | 0.049% | run 22 | met |
+| equivalence with the unchanged RTL | proved | 5,409 of 5,409 registers, 181 of 181 outputs, 3,584 of 3,584 macro inputs | run 22 | met |
+| AXI budgets 3.75 ns in, 4.1 ns out | no violation | +0.381 ns in, +0.869 ns out (flow's final report, slow); +0.792 ns out in sign-off | run 22 | met |
+| core_clk setup, every corner and mode | no violation | +0.033 ns at the slow corner in func mode, +1.633 ns typical, +2.215 ns fast | run 22 | met |
+| hold, every corner and mode | no violation | met (+0.080 ns worst, fast corner) | run 22 | met |
+| electrical | no violation | none | run 22 | met |
+| clock slew | at most 150 ps | 85.7 ps worst at the typical corner | run 22 | met |
+| clock skew per domain | at most 0.6 ns | core_clk 0.459 ns, card_clk 0.310 ns at the slow corner, both modes (project's script) | run 22 | met |
+| clock insertion delay | at most 3.0 ns | core_clk 2.448 ns, card_clk 2.104 ns at the slow corner | run 22 | met |
+| antenna, routing, DRC, LVS, IR drop | clean | 0 antenna nets, 0 DRC, LVS 12 of 12, IR 0.0945% | run 22 | met |
+| scan shift, X check, utilization, TopMetal2 | pass | pass (project's checks) | run 22 | met |
+| bench, gate-level simulation, coverage, mutants | as revision A | pass | run 22 | met |
 
 ## Closed and open
 
@@ -157,11 +154,12 @@ the crossings check passes 10 of 10 items with no unlisted crossing: 667
 crossings qualified by the command toggle, 128 by the response toggle
 (`card_rsp_data` 88, `card_rsp_argument` 32, `card_rsp_status` 5,
 `card_phase_error` 3), 39 synchroniser crossings and 8 reset crossings.
-Revision A of the repaired RTL is signed off (run 22).
+Both revisions of the repaired RTL are signed off (run 22), and the
+crossings check matches the same crossings on revision B's final netlist.
 
 Open:
-- revision B's `signoff run --record` and `--release` on run 22 (see
-  Status); release 1.0 waits for them;
+- revision B's `signoff run --release` on run 22 (see Status); release 1.0
+  waits for it;
 - `discard_behind_pair`, `two_discards` and `reset_ring_fill` fail and are
   listed misses (`make bench-misses`, 0 of 3 at three contexts). The first two
   let two executes pass between a discard and its CMD48 (one behind a pair
