@@ -51,8 +51,9 @@ asynchronous.
 
 Measured insertion delay from the clock port to the register and SRAM clock
 pins, with extracted parasitics and without derates, is given below for
-revision A (run 20, the project's clock tree check). The chip should balance
-its fabric to the mean, about 2.04 ns for ``core_clk`` at the slow corner.
+revision A (run 22, the project's clock tree check). The chip should balance
+its fabric to the mean, about 2.22 ns for ``core_clk`` at the slow corner
+(sign-off's clock check on run 22).
 Revision B keeps revision A's tree, and its figures differ by a few
 picoseconds.
 
@@ -63,18 +64,18 @@ picoseconds.
      - ``core_clk`` earliest / latest
      - ``card_clk`` earliest / latest
    * - slow (1.08 V, 125 C)
-     - 1.870 / 2.350 ns
-     - 1.747 / 2.046 ns
+     - 1.989 / 2.448 ns
+     - 1.793 / 2.103 ns
    * - typical (1.20 V, 25 C)
-     - 1.201 / 1.542 ns
-     - 1.120 / 1.313 ns
+     - 1.279 / 1.581 ns
+     - 1.174 / 1.368 ns
    * - fast (1.32 V, -40 C)
-     - 0.817 / 1.049 ns
-     - 0.753 / 0.875 ns
+     - 0.866 / 1.078 ns
+     - 0.801 / 0.914 ns
 
-The spread of ``core_clk`` at the slow corner is 0.480 ns and that of
-``card_clk`` 0.299 ns, SRAM clock pins included (the project's clock tree
-check on run 20's revision A, both modes).
+The spread of ``core_clk`` at the slow corner is 0.459 ns and that of
+``card_clk`` 0.310 ns, SRAM clock pins included (the project's clock tree
+check on run 22's revision A, both modes; revision B's reads the same).
 
 The block gates its own clocks with sg13g2_slgcp_1 cells. The card's clock is
 gated in the PHY (see below).

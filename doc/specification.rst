@@ -1427,9 +1427,11 @@ clear.
        break the turnaround bound, so the repair is either a CMD48 that may
        overtake a committed execute, or the weaker promise in the
        interface.
-   * - Setup at the slow corner is met by 0.053 ns in run 20; the
-       one-cycle oldest-ready choice, ``u_queue.chosen_slot`` from
-       ``discard_request``, by 0.057 ns.
+   * - Setup at the slow corner is met by 0.053 ns in run 20 and by
+       0.033 ns in run 22 (``completion[29]`` to ``u_queue.eligible_any``);
+       in run 20 the one-cycle oldest-ready choice, ``u_queue.chosen_slot``
+       from ``discard_request``, was met by 0.057 ns. In run 22 the route's
+       extraction read -0.707 ns before the ECO's three rounds closed it.
      - That path runs from ``borrow_stage`` through the 32-way request
        select, west to the age matrix and back east to ``chosen_slot``,
        about 1.2 mm of wire. The ECO closes it with useful-skew buffers at
@@ -1439,7 +1441,7 @@ clear.
        pipeline stage that the interface allows.
    * - Revision B's route stage can leave an antenna net, as it did on run
        13's layout (``net28090``, ratio 314 against 200). On runs 16 to 20
-       its antenna rounds left none.
+       and 22 its antenna rounds left none.
      - Every cell of revision A is locked while diodes go in, so a diode for
        a gate in a full channel lands in the nearest free sites, about
        100 um away on another branch of the net. A fix needs diodes or
