@@ -180,4 +180,6 @@ revb=build/flow/revb -j 8 --record`` on the same build (own output folder):
    figures: bench_dat_mbps=84.93 synth_cells=25155 die_area_um2=3.0163e+06 core_area_um2=2.8695e+06 cell_area_um2=7.1249e+05 wire_length_um=3.7022e+06 power_mw=40.496 period_ns=7.5 setup_slack_ns=0.032941 hold_slack_ns=0.079724 timed_endpoints=32946 exceptions=16 excepted_endpoints=9954 max_delays_ns=57.5 eco_cells_pct=0.049083
    SIGNOFF PASS monal_cqe_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Revision B's ``--release`` run was started after this.
+``signoff run ... --release`` for revision B on the same build (own output
+folder): ``SIGNOFF PASS monal_cqe_revb: 31 passed; not applicable: rebuilt,
+levels, faults``, record 17 of 17 items.

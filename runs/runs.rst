@@ -246,7 +246,7 @@ Monal-CQE runs
      - 52.0 / 61.2% (die 3.0287e+06 um2, above the frozen outline)
    * - r22, make signoff, gate copies for stray registers
      - a9436d1 to placement, 46aebdb from stitching on (runs/r22_stray_registers.rst)
-     - routed, ECO (3 rounds and a measurement), GDS; revision A signed off (--record and --release: SIGNOFF PASS); revision B signed off (--record: SIGNOFF PASS)
+     - routed, ECO (3 rounds and a measurement), GDS; revision A signed off (--record and --release: SIGNOFF PASS); revision B signed off (--record and --release: SIGNOFF PASS)
      - +0.033 ns / 0 ns (flow's final report, slow)
      - met (+9.154 ns)
      - +0.230 / +0.052 ns

@@ -53,12 +53,11 @@ other registers; commit 46aebdb gives every group of registers more than
 Revision A's `signoff run --release` on the same build also gave SIGNOFF
 PASS (30 checks, record included). Revision B, the ECO on run 22's routed
 revision A, is signed off too: its `signoff run --record` gave SIGNOFF PASS
-(30 checks, record written), with equivalence to the repaired RTL, the
+(30 checks, record written) and its `signoff run --release` SIGNOFF PASS
+(31 checks, record included), with equivalence to the repaired RTL, the
 frozen items unchanged and 0.049% of cells added or moved. `make
 signoff`'s own revision B run, before that record existed, had passed every
-check but record, which still held run 20's figures. Revision B's
-`--release` run was running when this README was written. Release 1.0 is
-not marked.
+check but record, which still held run 20's figures.
 
 ## Targets and results, revision A
 
@@ -158,8 +157,10 @@ Both revisions of the repaired RTL are signed off (run 22), and the
 crossings check matches the same crossings on revision B's final netlist.
 
 Open:
-- revision B's `signoff run --release` on run 22 (see Status); release 1.0
-  waits for it;
+- run 22 reused the stages of an earlier build whose inputs had the same
+  content (synthesis to placement, made at a9436d1); `make signoff` from an
+  empty build folder at the current commit has not been run since the gate
+  copy rule changed;
 - `discard_behind_pair`, `two_discards` and `reset_ring_fill` fail and are
   listed misses (`make bench-misses`, 0 of 3 at three contexts). The first two
   let two executes pass between a discard and its CMD48 (one behind a pair
