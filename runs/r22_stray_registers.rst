@@ -183,3 +183,7 @@ revb=build/flow/revb -j 8 --record`` on the same build (own output folder):
 ``signoff run ... --release`` for revision B on the same build (own output
 folder): ``SIGNOFF PASS monal_cqe_revb: 31 passed; not applicable: rebuilt,
 levels, faults``, record 17 of 17 items.
+
+``make revb-signoff`` on the same build after the record (its own sign-off
+run, record compared): ``SIGNOFF PASS monal_cqe_revb: 31 passed; not
+applicable: rebuilt, levels, faults``.

@@ -57,7 +57,9 @@ revision A, is signed off too: its `signoff run --record` gave SIGNOFF PASS
 (31 checks, record included), with equivalence to the repaired RTL, the
 frozen items unchanged and 0.049% of cells added or moved. `make
 signoff`'s own revision B run, before that record existed, had passed every
-check but record, which still held run 20's figures.
+check but record, which still held run 20's figures; `make revb-signoff` on
+the same build after the record gave SIGNOFF PASS (31 checks, record
+included).
 
 ## Targets and results, revision A
 
