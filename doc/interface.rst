@@ -827,9 +827,13 @@ the same holds when both are asserted together.
 No command, event or block count of the other domain is taken while either
 reset is asserted or within the synchronizers' refill time after it, so a
 reset never looks like a transfer. Neither reset waits for the card to stop
-driving CMD or DAT. To restore the device queue, software sends CMD12 and a
-whole-queue CMD48, or resets the card with ``PHY_RESET``, then writes
-``CONTROL`` with ``QUEUE_EN`` set.
+driving CMD or DAT. A reset can come between a CMD44 and its CMD45, and the
+card then waits for CMD45 and rejects any other command. To restore the
+device queue, software therefore sends a direct CMD45 first, then CMD12 and a
+whole-queue CMD48, or resets the card with ``PHY_RESET``, and then writes
+``CONTROL`` with ``QUEUE_EN`` set. A card that waits for no CMD45 rejects it,
+and the direct command ends with ``TIMEOUT``. A card that was waiting takes it
+as the end of the pair, and the whole-queue CMD48 removes that task.
 
 Rules for software
 ------------------
@@ -847,8 +851,9 @@ Four hazards are left to the driver:
   and card timing). While ``IDENT_MODE`` is set the wait is 533 us, which
   holds after every core reset and after a card reset alone during
   identification. After a card reset alone in command-queue mode it is
-  4.2 us. Software then sends CMD12 and a whole-queue CMD48, or resets the
-  card with ``PHY_RESET``.
+  4.2 us. Since the reset may have come between a CMD44 and its CMD45,
+  software then sends a direct CMD45, CMD12 and a whole-queue CMD48, in that
+  order, or resets the card with ``PHY_RESET`` (section Resets).
 - A direct command that has not yet entered the command channel when
   ``card_rst_n`` is asserted alone is kept, and it goes out about 16 card
   clocks after the release, whatever the card is doing. If the reset cut a

@@ -682,9 +682,9 @@ A reset of either domain alone is treated as loss of the device's queue.
 or hold queued tasks that the block has lost track of. After a core reset the
 device may still hold tasks whose IDs the block will reuse. So both leave the
 engine in the recovery state, in which only direct commands run and no task is
-queued. Software restores the device queue with CMD12 and a whole-queue CMD48
-as direct commands, or with ``PHY_RESET`` and a new initialization, and then
-writes ``CONTROL`` with ``QUEUE_EN`` set.
+queued. Software restores the device queue with direct commands, as the
+Monal-CQE interface gives in its section Resets, or with ``PHY_RESET`` and a
+new initialization, and then writes ``CONTROL`` with ``QUEUE_EN`` set.
 
 A data phase that fails with error 1, 3, 4 or 5 also leaves the engine in
 recovery, but the queue keeps its other tasks. Software reads the card's
