@@ -3254,6 +3254,121 @@ package cqe_tests;
       if (!window) fail("two discards: no offset discarded the tasks before the first execute reached the card");
     endtask
 
+    // Three single-task discards at the end of a long read L (slot 27), with the reads A, B and C (slots 31, 29
+    // and 5) reported ready behind it. Q1, Q2 and Q3 (slots 16, 4 and 19) are queued on the card and never
+    // reported ready, and software discards them in three writes shortly before L's phase ends, from 12 us to
+    // 0.5 us before it. The interface (Discards) allows at most one execute between each acceptance and its CMD48.
+    task three_discards();
+      localparam int STEPS = 24;
+      localparam int STEP_CLOCKS = 25;
+      localparam int BLOCK_CLOCKS = 277;
+      localparam realtime CMD48_LIMIT = 60us;
+      int long_read;
+      int ready [3];
+      int held [3];
+      long_read = 27;
+      ready = '{31, 29, 5};
+      held = '{16, 4, 19};
+      set_poll(32'h40);
+      for (int step = 0; step < STEPS; step++) begin
+        int lead_clocks;
+        int case_first;
+        int phases_first;
+        int first;
+        int unsigned blocks;
+        longint phase_end_clock;
+        realtime phase_end;
+        realtime accepted [3];
+        int executes [3];
+        int cmd48 [3];
+        bit [31:0] status;
+        string order;
+        string name;
+        lead_clocks = (STEPS - step) * STEP_CLOCKS;
+        name = $sformatf("three discards, %0.1f us before the phase end", lead_clocks * card_period / 1000.0);
+        case_first = card_commands.size();
+        phases_first = card_phases.size();
+        last_error[long_read] = -1;
+        foreach (ready[i]) last_error[ready[i]] = -1;
+        foreach (held[i]) last_error[held[i]] = -1;
+
+        // Q1 to Q3 first, so that the pairs of A, B and C fit into L's phase
+        foreach (held[i]) begin
+          card_ready_delay_task[held[i]] = 1000000;
+          start_task(held[i], 1'b1, 1);
+        end
+        foreach (held[i]) require_queued(held[i], 60us, name);
+        start_task(long_read, 1'b1, 8);
+        require_state(long_read, STATE_EXECUTING, 40us, name);
+        blocks = card_read_blocks_sent;
+        foreach (ready[i]) start_task(ready[i], 1'b1, 1);
+        foreach (ready[i]) require_ready(ready[i], 40us, name);
+
+        // Count back from the start of L's sixth block, which ends the phase three blocks later. A read block of
+        // the card model and the gap after it take BLOCK_CLOCKS.
+        if (card_read_blocks_sent >= blocks + 5) fail($sformatf("%s: A, B and C were reported ready after L's fifth block", name));
+        while (card_read_blocks_sent < blocks + 5) core_cycles(1);
+        phase_end_clock = card_clock_count + 3 * BLOCK_CLOCKS - 1;
+        while (card_clock_count < phase_end_clock - lead_clocks) core_cycles(1);
+
+        // Each discard is accepted at the acknowledge of its DISCARD write, from which the write takes effect
+        foreach (held[i]) expect_only(held[i], ERROR_DISCARDED);
+        first = card_commands.size();
+        foreach (held[i]) begin
+          write_register(REG_DISCARD_STATUS, 32'hF);
+          write_register(REG_DISCARD, held[i]);
+          accepted[i] = register_ack_time;
+          read_register(REG_DISCARD_STATUS, status);
+          if (!status[DISCARD_ACCEPTED] || status[DISCARD_REFUSED]) begin
+            fail($sformatf("%s: discard of task %0d not accepted, DISCARD_STATUS 0x%01h", name, held[i], status[3:0]));
+          end
+        end
+
+        // A CMD48 that went out before the one waited on is found at the first look, hence the 1 ns floor
+        foreach (held[i]) begin
+          realtime remaining;
+          remaining = accepted[i] + CMD48_LIMIT - $realtime;
+          executes_before_cmd48(first, accepted[i], held[i], remaining > 1ns ? remaining : 1ns, executes[i], cmd48[i]);
+          if (cmd48[i] < 0 || card_commands[cmd48[i]].start_time - accepted[i] > CMD48_LIMIT) begin
+            fail($sformatf("%s: no CMD48 for task %0d within %0.0f us of its discard", name, held[i], CMD48_LIMIT / 1us));
+          end else if (executes[i] > 1) begin
+            fail($sformatf("%s: %0d executes between the discard of task %0d and its CMD48", name, executes[i], held[i]));
+          end
+        end
+
+        // The case: every discard accepted while L's phase ran and before any execute of A, B or C
+        phase_end = -1.0;
+        for (int i = phases_first; i < card_phases.size(); i++) if (card_phases[i].task_id == long_read) phase_end = card_phases[i].end_time;
+        if (phase_end < 0) fail($sformatf("%s: L's phase had not ended at the last CMD48 check", name));
+        else if (phase_end < accepted[2]) fail($sformatf("%s: the discards were not all accepted before L's phase ended", name));
+        foreach (ready[i]) begin
+          int execute;
+          execute = find_command(case_first, 46, ready[i]);
+          if (execute >= 0 && card_commands[execute].start_time < accepted[2]) begin
+            fail($sformatf("%s: task %0d executed before the discards were accepted", name, ready[i]));
+          end
+        end
+
+        order = "";
+        for (int i = first; i < card_commands.size(); i++) begin
+          if (card_commands[i].index inside {46, 47, 48}) order = {order, $sformatf(" CMD%0d %0d", card_commands[i].index, card_commands[i].argument[20:16])};
+        end
+        note($sformatf("%s: discards accepted %0.2f us before it, executes before the CMD48 of task 16: %0d, 4: %0d, 19: %0d, commands%s",
+                       name, (phase_end - accepted[0]) / 1us, executes[0], executes[1], executes[2], order));
+
+        foreach (held[i]) card_ready_delay_task[held[i]] = 0;
+        wait_tasks(300us, name);
+        expect_ending(long_read, ERROR_NONE, name);
+        foreach (ready[i]) expect_ending(ready[i], ERROR_NONE, name);
+        foreach (held[i]) expect_ending(held[i], ERROR_DISCARDED, name);
+      end
+    endtask
+
+    task expect_ending(input int slot, input int error, input string what);
+      if (last_error[slot] < 0) fail($sformatf("%s: task %0d did not complete", what, slot));
+      else if (last_error[slot] != error) fail($sformatf("%s: task %0d ended with error %0d, expected %0d", what, slot, last_error[slot], error));
+    endtask
+
     // Run control
 
     task finish_checks();
@@ -3293,6 +3408,7 @@ package cqe_tests;
         end
         "discard_behind_pair": discard_behind_pair();
         "two_discards": two_discards();
+        "three_discards": three_discards();
         default: fail($sformatf("unknown test %s", name));
       endcase
       finish_checks();
