@@ -689,25 +689,36 @@ PENDING slot fails, the slot ends with error 1 and no CMD48 is sent for it.
 ``DISCARD_STATUS.DONE`` is set only by a CMD48.
 
 Single-task CMD48s go one at a time, lowest slot first. A whole-queue discard
-takes over the single-task CMD48s that have not been sent yet. If every slot
-that it covers is a PENDING slot without a started pair, those slots go to
-DONE at once and no CMD48 is sent.
+takes over the single-task CMD48s that have not been sent yet, once its own
+CMD48 can go. If every slot that it covers is a PENDING slot without a
+started pair, those slots go to DONE at once and no CMD48 is sent.
 
-A CMD48 goes out only while the DAT bus is idle and ``RECOVERY`` is clear, and
-it never overtakes an execute that is already committed. A discard accepted in
-recovery keeps discard pending, and its CMD48 goes after recovery. For a slot
-that is EXECUTING when the discard is accepted, the CMD48 follows the end of
-that data phase. At the end of a data phase a pending CMD48 goes ahead of the
-next execute, and the execute follows its busy. When no data phase runs and no
-task is eligible, the CMD48 goes as soon as the command channel is free. A
-task that is already eligible when the discard is accepted, or a command that
-started before the discard and still holds the command channel when a data
-phase ends, can let one execute go first. While a CMD48 is pending, no CMD13
-and no new CMD44/45 pair starts, so at most one execute goes out on the CMD
-line between the acceptance of a discard and its CMD48, as long as software
-starts no direct command in that time. Recovery runs on direct commands, and a
-task that is eligible when ``RECOVERY`` is registered clear can go ahead of a
-CMD48 that waited through it, as one that was eligible at the acceptance can.
+A CMD48 goes out only while the DAT bus is idle and ``RECOVERY`` is clear. A
+discard accepted in recovery keeps discard pending, and its CMD48 goes after
+recovery. For a slot that is EXECUTING when the discard is accepted, the
+CMD48 follows the end of that data phase. A single-task CMD48 goes at the end
+of a data phase or as soon as the command channel is free while no data
+phase runs. From the acceptance of a single-task discard until its CMD48 has
+been sent, an execute that the engine commits waits at the card side, so that
+it follows that CMD48 and any other single-task CMD48 still pending. The
+engine still commits it within the turnaround bound, since the bound ends at
+the execute register of the card-clock crossing. Only an execute that is
+already committed when the discard is accepted can go first.
+
+A whole-queue CMD48 never overtakes a committed execute, because the card
+would then drop a task that the engine reports as EXECUTING. It goes at the
+end of a data phase, ahead of the next commit, or as soon as the command
+channel is free while no data phase runs and no task is eligible. A task
+already eligible when the whole-queue discard is accepted, or a command that
+started earlier and still holds the command channel at a phase end, lets one
+execute go first, and so does a task that is eligible when ``RECOVERY`` is
+registered clear, after a whole-queue CMD48 has waited through recovery. A
+single-task CMD48 that is also pending goes ahead of a whole-queue CMD48 that
+has to wait.
+
+While a CMD48 is pending, no CMD13 and no new CMD44/45 pair starts. So at
+most one execute goes out on the CMD line between the acceptance of a discard
+and its CMD48, as long as software starts no direct command in that time.
 
 A discard of a STAGED task stops its context's DMA at once, waits for the
 bursts already issued and drops their data, and flushes the context so that

@@ -61,13 +61,28 @@ follow it, and an R1b command after its busy. The queue checks the R1 error
 bits [31:19] of CMD44, CMD45 and CMD48 itself.
 
 The queue loads a CMD48 only while its command sequencer is idle and
-``recovery`` is clear, and either a data phase has just ended or no execute
-is in the pipeline (no data phase, and no task eligible, chosen or offered).
-A context of a discarded staged task that still drains does not hold it
-back. From that cycle until the one after the
-transfer no execute is formed, so the CMD48 crosses at least 3 core cycles
-ahead of the next execute. Both channels pass the same synchronizer stages,
-so the card side always sees the CMD48 first.
+``recovery`` is clear. A whole-queue CMD48 also needs a data phase that has
+just ended or no execute in the pipeline (no data phase, and no task
+eligible, chosen or offered). From that cycle until the one after the
+transfer no execute is formed, so the whole-queue CMD48 crosses at least 3
+core cycles ahead of the next execute. Both channels pass the same
+synchronizer stages, so the card side always sees it first. A single-task
+CMD48 needs a data phase that has just ended, no data phase, or a held
+execute (see below). A context of a discarded staged task that still drains
+holds back neither kind.
+
+``execute_hold`` is high while a single-task CMD48 is wanted, and the
+crossing passes it to ``cqe_cmd`` through a two-flop synchronizer. It rises
+only at a phase end or while no data phase runs, so an execute committed
+without the hold is never held afterwards and goes first. An execute
+committed while it is high is a held execute (``held_commit``), and the card
+side keeps it until the hold falls. The hold falls when the last single-task
+CMD48's response has been taken, and then stays low until the held execute's
+phase has ended, so the synchronizer never misses a short low and the queue
+never waits for a phase end that the card side is holding back. The hold
+passes 2 card flops and the execute's toggle 5, and both are launched by the
+same core edge at the latest, so an execute committed under the hold always
+finds it at the card side.
 
 The execute channel carries CMD46 and CMD47. ``exe_valid`` with
 ``exe_slot``, ``exe_read``, ``exe_context`` and ``exe_blocks`` transfers
@@ -87,7 +102,8 @@ its R1b busy, and picks the next one when it is idle, in this order:
 
 #. a CMD48 in the command channel, once the DAT bus is idle
 #. an execute, once the DAT bus is idle, no CMD48 waits in the command
-   channel and no CMD44/45 pair is open (CMD44 sent, CMD45 not yet)
+   channel, no CMD44/45 pair is open (CMD44 sent, CMD45 not yet) and
+   ``execute_hold`` is low
 #. any other command in the command channel
 
 So an execute goes ahead of a CMD44/45 pair or CMD13 that has not started,

@@ -430,20 +430,34 @@ every slot that it covers goes to DONE with error 8, except a discarded
 STAGED slot whose context still drains, which follows when the context is
 free.
 
-The queue loads a CMD48 when its command sequencer is idle, the queue is not
-in recovery, and either a data phase has just ended or no execute is in the
-pipeline. A context of a discarded staged task that still drains does not
-hold it back, since a CMD48 that waited for it would let each phase end of
-the drain commit one more execute. At the end of a data phase the CMD48
-therefore goes ahead of the next execute. An execute that is already
-committed, or a task already eligible while the DAT bus is idle, is not
-overtaken, and the CMD48 follows the end of that data phase. A CMD44/45 pair,
-CMD13 or direct command that started earlier and still runs at a phase end
-also lets one execute go first. While a CMD48 is wanted, no CMD13 and no new
-CMD44/45 pair starts, so it cannot starve, and at most one execute goes ahead
-of it unless software starts direct commands, which still run. The bench run
-``discard_load`` discards READY tasks under load and fails if more than one
-execute reaches the card between a discard and its CMD48.
+A CMD48 waits for the DAT bus, and also for the end of a data phase that
+could still fail and put the queue into recovery. A single-task CMD48 is
+loaded, lowest slot first, at the end of a data phase, while no data phase
+runs, or while the only execute in the pipeline is held back at the card
+side. From the acceptance of a single-task discard until its CMD48 has gone,
+an execute that the queue commits is held back at the card side, so every
+pending single-task CMD48 goes ahead of it. The commit itself is not held,
+so the turnaround bound, which ends at the crossing's execute register, is
+met as before. Only an execute committed before the acceptance can go first.
+The Monal-CQE unit interfaces, section Queue and crossing, give the hold
+and why it cannot deadlock. A context of a discarded staged task that still
+drains holds back neither the CMD48 nor the execute, since its slot needs no
+further CMD48.
+
+A whole-queue CMD48 must not overtake a committed execute, since the card
+would drop that task too. It is loaded when a data phase has just ended or no
+execute is in the pipeline, and the commit is held while it loads, so that it
+leaves the core three cycles ahead of the next execute. A task already eligible while
+the DAT bus is idle, or a CMD44/45 pair, CMD13 or direct command that started
+earlier and still runs at a phase end, lets one execute go ahead of it.
+Pending single-task CMD48s go first while the whole-queue CMD48 waits, and it
+takes over those not yet sent once it can go. While a CMD48 is wanted, no
+CMD13 and no new CMD44/45 pair starts, so it cannot starve, and at most one
+execute goes ahead of it unless software starts direct commands, which still
+run. The bench runs ``discard_load``, ``two_discards``,
+``discard_behind_pair`` and ``three_discards`` discard tasks under load and
+fail if more than one execute reaches the card between a discard and its
+CMD48.
 
 A discard of a STAGED task stops its context's DMA when it is accepted. The
 context waits for the bursts already issued and drops their data. It is then

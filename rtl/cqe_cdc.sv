@@ -26,6 +26,7 @@ module cqe_cdc
   output logic [4:0]              rsp_status,
   input  logic                    exe_valid,
   output logic                    exe_ready,
+  input  logic                    execute_hold,
   input  logic [4:0]              exe_slot,
   input  logic                    exe_read,
   input  logic [CONTEXT_BITS-1:0] exe_context,
@@ -57,6 +58,7 @@ module cqe_cdc
   input  logic [119:0]            card_rsp_data,
   input  logic [4:0]              card_rsp_status,
   output logic                    card_exe_valid,
+  output logic                    card_execute_hold,
   input  logic                    card_exe_accept,
   output logic [4:0]              card_exe_slot,
   output logic                    card_exe_read,
@@ -186,6 +188,7 @@ module cqe_cdc
   logic [TO_CARD_WIDTH-1:0] to_card_synced;
   logic [TO_CARD_WIDTH-1:0] to_card_late [LATE_STAGES];
   logic [NUM_CONTEXTS-1:0]  flush_hold;
+  logic                     hold_level;
   logic [NUM_CONTEXTS-1:0]  flush_in_card;
 
   always_comb begin
@@ -217,11 +220,11 @@ module cqe_cdc
     end
   end
 
-  cqe_sync #(.WIDTH(NUM_CONTEXTS + 2)) u_setting_sync (
+  cqe_sync #(.WIDTH(NUM_CONTEXTS + 3)) u_setting_sync (
     .clk  (card_clk),
     .rst_n(card_rst_n),
-    .d    ({flush_hold, phy_reset, ident_mode}),
-    .q    ({flush_in_card, card_phy_reset, card_ident_mode})
+    .d    ({hold_level, flush_hold, phy_reset, ident_mode}),
+    .q    ({card_execute_hold, flush_in_card, card_phy_reset, card_ident_mode})
   );
 
   // Card to core synchronizers
@@ -531,8 +534,10 @@ module cqe_cdc
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flush_hold <= '0;
+      hold_level <= 1'b0;
     end else begin
       flush_hold <= flush_request;
+      hold_level <= execute_hold;
     end
   end
 

@@ -24,6 +24,7 @@ module cqe_cmd
   output logic [4:0]              rsp_status,
 
   input  logic                    exe_valid,
+  input  logic                    exe_hold,
   output logic                    exe_accept,
   input  logic [4:0]              exe_slot,
   input  logic                    exe_read,
@@ -112,7 +113,9 @@ module cqe_cmd
 
   assign is_cmd48 = cmd_index == CMD_TASK_MANAGEMENT;
   assign start = state == IDLE && !core_in_reset;
-  assign pick_exe = start && exe_valid && dat_idle && !pair_open && !(cmd_valid && is_cmd48);
+
+  // The core holds executes back while single-task CMD48s are still to come
+  assign pick_exe = start && exe_valid && !exe_hold && dat_idle && !pair_open && !(cmd_valid && is_cmd48);
   assign pick_cmd = start && cmd_valid && (is_cmd48 ? dat_idle : !pick_exe);
   assign cmd_accept = pick_cmd;
   assign exe_accept = pick_exe;

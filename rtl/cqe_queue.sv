@@ -65,6 +65,7 @@ module cqe_queue
 
   output logic                    exe_valid,
   input  logic                    exe_ready,
+  output logic                    execute_hold,
   output logic [4:0]              exe_slot,
   output logic                    exe_read,
   output logic [CONTEXT_BITS-1:0] exe_context,
@@ -159,6 +160,7 @@ module cqe_queue
   logic [NUM_SLOTS-1:0] done;
   logic [NUM_SLOTS-1:0] ready;
   logic [NUM_SLOTS-1:0] discard_flag;
+  logic [NUM_SLOTS-1:0] single_flag;
   logic [NUM_SLOTS-1:0] draining;
   logic [NUM_SLOTS-1:0] failed;
   logic [NUM_SLOTS-1:0] closing;
@@ -256,6 +258,12 @@ module cqe_queue
   logic                    channel_idle;
   logic                    idle;
   logic                    start_discard;
+  logic                    start_whole;
+  logic                    whole_go;
+  logic                    single_wanted;
+  logic                    single_go;
+  logic                    held_commit;
+  logic                    whole_in_channel;
   logic                    start_direct;
   logic                    start_poll;
   logic                    start_select;
@@ -432,7 +440,15 @@ module cqe_queue
   end
 
   assign discard_wanted = whole_pending | |(discard_flag & ~draining);
+  assign single_wanted = |(single_flag & ~draining);
   assign discard_busy = discard_wanted;
+
+  // While a single-task CMD48 is wanted, the card side keeps back executes
+  // committed under the hold, so these CMD48s reach the line first. The hold
+  // never rises behind an execute committed without it, which then goes, and
+  // once it falls it stays low until that execute's phase has ended, so the
+  // card side never misses a short low.
+  assign execute_hold = single_wanted & (held_commit | ~phase_busy | phase_take);
   assign covered = discard_flag & {NUM_SLOTS{discard_end}} & (cmd_argument[0] ? '1 : slot_decode(cmd_argument[20:16]));
 
   // Slot completion. A covered staged slot ends only once its aborted context
@@ -454,12 +470,14 @@ module cqe_queue
       done <= '0;
       ready <= '0;
       discard_flag <= '0;
+      single_flag <= '0;
       draining <= '0;
     end else begin
       busy <= ring | (busy & ~release_slot);
       done <= finish | (done & ~release_slot);
       ready <= (ready | ready_mark) & ~ring;
       discard_flag <= (discard_flag | discard_mark) & ~finish & ~ring;
+      single_flag <= (single_flag | (discard_mark & {NUM_SLOTS{~discard_whole}})) & ~finish & ~ring;
       draining <= (draining | (covered & context_held)) & ~finish & ~ring;
     end
   end
@@ -594,7 +612,8 @@ module cqe_queue
 
   assign chosen_staged = is_staged[chosen_slot];
   assign chosen_decode = slot_decode(chosen_slot);
-  assign hold_execute = start_discard | (state == SEQ_ISSUE && kind == KIND_DISCARD) | gap_q;
+  assign whole_in_channel = (state == SEQ_ISSUE) & (kind == KIND_DISCARD) & cmd_argument[0];
+  assign hold_execute = start_whole | whole_in_channel | gap_q;
   assign form = chosen_valid & ~chosen_pair & ~chosen_stage & executable[chosen_slot] & ~phase_busy & ~offer_q & ~hold_execute & ~card_in_reset & ~recovery;
 
   cqe_clock_gate u_execute_gate (
@@ -626,15 +645,17 @@ module cqe_queue
   assign exe_valid = offer_q & ~cancel & ~card_in_reset;
   assign commit = exe_valid & exe_ready;
 
-  // CMD48 leaves the core at least three cycles ahead of the next execute, so
-  // the card side always sees it first
+  // A whole-queue CMD48 leaves the core at least three cycles ahead of the
+  // next execute, so the card side always sees it first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_q <= 1'b0;
       gap_q <= 1'b0;
+      held_commit <= 1'b0;
     end else begin
       offer_q <= form | (offer_q & ~commit & ~cancel & ~card_in_reset);
-      gap_q <= state == SEQ_ISSUE && kind == KIND_DISCARD && cmd_ready;
+      gap_q <= whole_in_channel & cmd_ready;
+      held_commit <= (commit & execute_hold) | (held_commit & execute_hold & phase_busy & ~card_in_reset);
     end
   end
 
@@ -720,11 +741,15 @@ module cqe_queue
   assign poll_wanted = |(on_card & ~ready & ~discard_flag);
   assign poll_go = poll_due & poll_wanted & ~(pair_turn & |is_pending);
 
-  // CMD48 waits for the DAT bus. It goes ahead of the next commit at the end
-  // of a data phase, but never overtakes an execute already in the pipeline,
-  // which would then miss its 6-cycle bound.
-  assign start_discard = idle & discard_wanted
-                       & (phase_take | (~phase_busy & ~offer_q & ~eligible_any & ~(chosen_valid & ~chosen_pair & ~chosen_stage)));
+  // CMD48 waits for the DAT bus and for the end of a data phase that could
+  // still fail into recovery. A single-task CMD48 also goes while the only
+  // execute in the pipeline is held back at the card side. A whole-queue
+  // CMD48 would remove a task whose execute is committed, so it goes only at
+  // a phase end, ahead of the next commit, or with nothing in the pipeline.
+  assign whole_go = phase_take | (~phase_busy & ~offer_q & ~eligible_any & ~(chosen_valid & ~chosen_pair & ~chosen_stage));
+  assign single_go = phase_take | ~phase_busy | held_commit;
+  assign start_whole = idle & whole_pending & whole_go;
+  assign start_discard = start_whole | (idle & single_wanted & single_go);
   assign start_direct = channel_idle & ~start_discard & direct_pending;
   assign start_poll = idle & ~discard_wanted & ~direct_pending & poll_go;
   assign start_select = idle & ~discard_wanted & ~direct_pending & ~poll_go & |is_pending;
@@ -857,7 +882,7 @@ module cqe_queue
     next_response = RESP_R1;
     if (start_discard) begin
       next_index = CMD_TASK_MANAGEMENT;
-      next_argument = whole_pending ? 32'd1 : {11'd0, slot_index(lowest_slot(discard_flag & ~draining)), 16'd2};
+      next_argument = start_whole ? 32'd1 : {11'd0, slot_index(lowest_slot(single_flag & ~draining)), 16'd2};
       next_response = RESP_R1B;
     end else if (start_direct) begin
       next_index = direct_index;
@@ -1011,8 +1036,8 @@ module cqe_queue
   execute_alone: assert property (@(posedge clk) disable iff (!rst_n)
     !(commit && phase_busy));
 
-  discard_with_idle_bus: assert property (@(posedge clk) disable iff (!rst_n)
-    !(cmd_valid && cmd_ready && cmd_index == CMD_TASK_MANAGEMENT && (phase_busy || commit)));
+  whole_discard_with_idle_bus: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cmd_valid && cmd_ready && cmd_index == CMD_TASK_MANAGEMENT && cmd_argument[0] && (phase_busy || commit)));
 
   discarded_never_executes: assert property (@(posedge clk) disable iff (!rst_n)
     !(commit && (discard_flag[exe_slot] || (discard_accepted && (discard_whole || discard_slot == exe_slot)))));

@@ -146,6 +146,7 @@ module monal_cqe
   // Queue to crossing: execute channel and data phase end
   logic                 exe_valid;
   logic                 exe_ready;
+  logic                 execute_hold;
   logic [4:0]           exe_slot;
   logic                 exe_read;
   logic [CONTEXT_BITS-1:0] exe_context;
@@ -186,6 +187,7 @@ module monal_cqe
   logic [119:0]         card_rsp_data;
   logic [4:0]           card_rsp_status;
   logic                 card_exe_valid;
+  logic                 card_execute_hold;
   logic                 card_exe_accept;
   logic [4:0]           card_exe_slot;
   logic                 card_exe_read;
@@ -371,6 +373,7 @@ module monal_cqe
     .rsp_status        (rsp_status),
     .exe_valid         (exe_valid),
     .exe_ready         (exe_ready),
+    .execute_hold      (execute_hold),
     .exe_slot          (exe_slot),
     .exe_read          (exe_read),
     .exe_context       (exe_context),
@@ -408,6 +411,7 @@ module monal_cqe
     .rsp_status          (rsp_status),
     .exe_valid           (exe_valid),
     .exe_ready           (exe_ready),
+    .execute_hold        (execute_hold),
     .exe_slot            (exe_slot),
     .exe_read            (exe_read),
     .exe_context         (exe_context),
@@ -437,6 +441,7 @@ module monal_cqe
     .card_rsp_data       (card_rsp_data),
     .card_rsp_status     (card_rsp_status),
     .card_exe_valid      (card_exe_valid),
+    .card_execute_hold   (card_execute_hold),
     .card_exe_accept     (card_exe_accept),
     .card_exe_slot       (card_exe_slot),
     .card_exe_read       (card_exe_read),
@@ -472,6 +477,7 @@ module monal_cqe
     .rsp_data            (card_rsp_data),
     .rsp_status          (card_rsp_status),
     .exe_valid           (card_exe_valid),
+    .exe_hold            (card_execute_hold),
     .exe_accept          (card_exe_accept),
     .exe_slot            (card_exe_slot),
     .exe_read            (card_exe_read),

@@ -80,8 +80,8 @@ driver = "sg13g2_buf_4"
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["card_cmd_busy", "card_dat_busy", "ident_mode", "phy_reset", "u_cdc.cmd_toggle", "u_cdc.exe_toggle", "u_cdc.flush_hold", "u_cdc.phase_toggle", "u_cdc.rsp_toggle", "u_cdc.timeout_seen", "u_cdc.timeout_toggle"]
-reason = "busy and mode levels and event toggles, each into a two-flop synchronizer of the receiving domain"
+from = ["card_cmd_busy", "card_dat_busy", "ident_mode", "phy_reset", "u_cdc.cmd_toggle", "u_cdc.exe_toggle", "u_cdc.flush_hold", "u_cdc.hold_level", "u_cdc.phase_toggle", "u_cdc.rsp_toggle", "u_cdc.timeout_seen", "u_cdc.timeout_toggle"]
+reason = "busy, mode and hold levels and event toggles, each into a two-flop synchronizer of the receiving domain"
 
 [[crossing]]
 scheme = "synchroniser"
