@@ -413,13 +413,29 @@ module cqe_dma_context
     end
   end
 
+  // Card reset since the start
+  logic reset_stopped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_stopped <= 1'b0;
+    end else if (card_in_reset && (state != IDLE || start)) begin
+      reset_stopped <= 1'b1;
+    end else if (state == IDLE) begin
+      reset_stopped <= 1'b0;
+    end
+  end
+
   // Blocks completed while a task is stopped are counted too, since the flush
-  // then levels the two counts wherever they stand
+  // then levels the two counts wherever they stand. After a card reset we count
+  // none, because the reset has already emptied both rings. A read burst answered
+  // after the crossing reopens would otherwise put the core count ahead of the
+  // card count, and the read flush would leave the two ring positions apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_done <= 1'b0;
     end else begin
-      block_done <= answered_block | short_read_go | filled_block | drop_block;
+      block_done <= (answered_block | short_read_go | filled_block | drop_block) & ~card_in_reset & ~reset_stopped;
     end
   end
 
