@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/monal_cqe.toml
 
-.PHONY: all lint signoff-bench bench-bad context-sweep bench-misses bind-faults formal signoff ci
+.PHONY: all lint signoff-bench bench-bad context-sweep repair-runs bind-faults formal signoff ci
 
 all: lint
 
@@ -29,7 +29,7 @@ signoff-bench:
 bench-bad:
 	bash tb/bad_list_read.sh $(BUILD)/bench-bad
 
-.PHONY: context-sweep bench-misses bind-faults formal
+.PHONY: context-sweep repair-runs bind-faults formal
 
 # Runs for the rules left to software, each followed (must pass) and broken (must be flagged); outside CI, as
 # they are not in design.json's bench list (tb/software_rules.sh lists them)
@@ -41,9 +41,12 @@ software-rules:
 context-sweep:
 	bash tb/context_sweep.sh $(BUILD)/context-sweep
 
-# Runs that fail on the RTL as it stands and stay out of design.json until it is fixed
-bench-misses:
-	bash tb/context_sweep.sh $(BUILD)/bench-misses 3 "+test=discard_behind_pair,+test=two_discards,+test=reset_ring_fill"
+# Runs of the last RTL repairs. The sign-off bench already holds twelve runs, the most it takes, in about 39 s of
+# its 40 s budget, so these run here and in CI, at three contexts.
+REPAIR_RUNS := +test=discard_behind_pair,+test=two_discards,+test=three_discards,+test=reset_ring_fill
+
+repair-runs:
+	bash tb/context_sweep.sh $(BUILD)/repair-runs 3 "$(REPAIR_RUNS)"
 
 # The bound assertions on faulty copies of the RTL, which must fail
 bind-faults:
@@ -65,7 +68,7 @@ signoff: views
 	exit $$status
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS := ci-bench ci-flow ci-early ci-floorplan-bad
+CI_STEPS := ci-bench ci-repair-runs ci-flow ci-early ci-floorplan-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -77,6 +80,9 @@ ci:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff-bench
+
+ci-repair-runs:
+	bash tb/context_sweep.sh $(BUILD)/ci/repair-runs 3 "$(REPAIR_RUNS)"
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci

@@ -1431,16 +1431,6 @@ clear.
 
    * - item
      - reason it is open
-   * - More than one execute can reach the card between the acceptance of a
-       discard and its CMD48: behind a CMD44/45 pair whose CMD45 response
-       comes late (bench run ``discard_behind_pair``), and with two discards
-       accepted before an execute reaches the card (``two_discards``).
-     - The Monal-CQE interface promises at most one. The two runs fail at
-       three contexts (``make bench-misses``) and stay out of the bench
-       list. A commit held while a CMD48 waits for the command channel would
-       break the turnaround bound, so the repair is either a CMD48 that may
-       overtake a committed execute, or the weaker promise in the
-       interface.
    * - Setup at the slow corner is met by 0.053 ns in run 20 and by
        0.033 ns in run 22 (``completion[29]`` to ``u_queue.eligible_any``);
        in run 20 the one-cycle oldest-ready choice, ``u_queue.chosen_slot``

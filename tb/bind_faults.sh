@@ -9,8 +9,9 @@ mkdir -p "$out"
 
 # Each fault: its name, the assertion that must fire, then pairs of file and Python replacement on its text.
 # grant_order is sign-off mutant 8, in the progress arbiter's instance alone.
-# late_commit holds every execute one cycle longer before it is offered to the crossing. The nominal turnaround is
-# 5 of the 6 cycles, so it runs on discard_load, where a CMD48 loaded after a status word takes all 6.
+# late_commit holds every execute two cycles longer before it is offered to the crossing. The nominal turnaround is
+# 5 of the 6 cycles, and no run holds the commit for a single-task CMD48 any more, so one cycle stays within the
+# bound.
 apply_fault() {
   python3 - "$1" "$2" <<'PYTHON'
 import sys
@@ -30,15 +31,15 @@ edits = {
     ],
     'late_commit': [
         ('cqe_queue.sv', '  assign exe_valid = offer_q & ~cancel & ~card_in_reset;\n',
-         '  logic offer_late;\n'
+         '  logic [1:0] offer_late;\n'
          '  always_ff @(posedge clk or negedge rst_n) begin\n'
          '    if (!rst_n) begin\n'
-         "      offer_late <= 1'b0;\n"
+         "      offer_late <= 2'b00;\n"
          '    end else begin\n'
-         '      offer_late <= offer_q;\n'
+         '      offer_late <= {offer_late[0] & offer_q, offer_q};\n'
          '    end\n'
          '  end\n'
-         '  assign exe_valid = offer_q & offer_late & ~cancel & ~card_in_reset;\n'),
+         '  assign exe_valid = offer_q & offer_late[1] & ~cancel & ~card_in_reset;\n'),
     ],
 }
 for file, line, faulty in edits[name]:
