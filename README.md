@@ -20,7 +20,18 @@ port B traffic the corridor.
 
 ## Status
 
-Both revisions of the repaired RTL are signed off on run 22 (see below).
+The RTL at the current commit carries two repairs made after run 22, and
+no layout of it is signed off yet. Executes committed while a single-task
+CMD48 is wanted now wait at the card side, so that every pending
+single-task CMD48 goes first (before, two executes could pass a discard).
+A DMA context now counts no blocks after a card reset, so a read flush
+keeps its ring positions together (before, a block of an earlier read
+could reach the next read task). Run 23, `make signoff FLOW_THREADS=8`
+from a clean checkout of 73767e7 with an empty build folder, lays out
+both revisions of this RTL. The tables below are run 22's, on the RTL of
+c94161b, which lacks these two repairs.
+
+Both revisions of the RTL of c94161b were signed off on run 22 (see below).
 The RTL was repaired for seven faults found by driving the block at its
 ports (runs/r21_rtl_repairs.rst): a card reset alone could report a refused write as written, a failed CMD46 or CMD47 response
 (DR-18) and the data errors that leave the card mid-transfer let the next
@@ -159,19 +170,12 @@ Both revisions of the repaired RTL are signed off (run 22), and the
 crossings check matches the same crossings on revision B's final netlist.
 
 Open:
-- run 22 reused the stages of an earlier build whose inputs had the same
-  content (synthesis to placement, made at a9436d1); `make signoff` from an
-  empty build folder at the current commit has not been run since the gate
-  copy rule changed;
-- `discard_behind_pair`, `two_discards` and `reset_ring_fill` fail and are
-  listed misses (`make bench-misses`, 0 of 3 at three contexts). The first two
-  let two executes pass between a discard and its CMD48 (one behind a pair
-  that holds the command channel at a phase end, one behind a first
-  single-task CMD48); holding the commit would break the turnaround bound,
-  so their repair needs a new ordering rule. The third is a fault found by a
-  probe after the repairs: at three contexts a card reset alone during a
-  staged write's ring fill can let a block of an earlier read task reach the
-  next read task (8 of 24 seeds); it is not repaired;
+- the layout of the current RTL (run 23) is not signed off yet;
+- the runs of the last two repairs (`discard_behind_pair`, `two_discards`,
+  `three_discards`, `reset_ring_fill`) are not in the sign-off bench, which
+  already holds twelve runs, the most that sign-off takes, in about 39 s of
+  its 40 s budget. They run in CI (`make repair-runs`, three contexts), and
+  neither mutants nor gate-level simulation use them;
 - three mutants survive in all modules and one in the control logic, within
   the bars: the progress arbiter's grant order (8), the progress RAM enable
   held high (15) and a context start condition (94), and one control mutant
@@ -197,7 +201,7 @@ every check. The models need Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench, mutants and coverage through `signoff`, the flow through global placement with its checks, `signoff run --early`, and the floorplan check on a bad input |
+| `make ci` | bench, mutants and coverage through `signoff`, the repair runs, the flow through global placement with its checks, `signoff run --early`, and the floorplan check on a bad input |
 | `make signoff-bench` | bench alone through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement |
 | `make repair_shift` | scan stitching, clock trees and timing repair in both modes |
@@ -212,7 +216,7 @@ every check. The models need Debian's `rumur`.
 | `make model` | both rumur models (outside CI, about ten minutes) |
 | `make software-rules` | bench runs for the three rules left to software, each followed and broken |
 | `make context-sweep` | every bench run at `NUM_CONTEXTS` 2 to 8 with the bound assertions |
-| `make bench-misses` | the runs that fail on the RTL as it stands (`discard_behind_pair`, `two_discards`, `reset_ring_fill`) |
+| `make repair-runs` | the runs of the last RTL repairs at three contexts (`discard_behind_pair`, `two_discards`, `three_discards`, `reset_ring_fill`), part of CI |
 | `make bind-faults`, `make formal` | the bound assertions on faulty RTL, and the proofs for the surviving mutants |
 
 `build/` holds every generated file and may be a link to a cache folder. A
