@@ -73,10 +73,13 @@ if {$synthesized eq "NULL"} {
   fail "the database does not record the synthesized area"
 } else {
   set start [expr {[$synthesized getValue] / ($core_width * $core_height)}]
-  # A core at the band's width was planned again to hold the band and may start lower
+  # A core at the band's width was planned again to hold the band and may start lower. The frozen core was sized
+  # at RTL freeze and is kept for every later RTL, so there the start is reported and the core itself is judged.
   set at_band [expr {$core_width < $target_band_width + 0.5}]
-  check {abs($start - $target_utilization) < 0.003 || ($at_band && $start < $target_utilization)} \
-    [format "starting utilization %.1f %% in a core %.1f um wide" [expr {100 * $start}] $core_width]
+  set frozen [expr {abs($core_width - $frozen_core_width) < 0.01 && abs($core_height - $frozen_core_height) < 0.01}]
+  check {abs($start - $target_utilization) < 0.003 || ($at_band && $start < $target_utilization) || $frozen} \
+    [format "starting utilization %.1f %% in a core %.2f x %.2f um" [expr {100 * $start}] $core_width $core_height]
+  puts [format "starting utilization %.2f %%%s" [expr {100 * $start}] [expr {$frozen ? " in the core frozen at RTL freeze" : ""}]]
 }
 set cell_area 0.0
 set macro_area 0.0
