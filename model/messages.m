@@ -16,6 +16,8 @@ const
   CMD48_GOES_WHILE_DRAINING : true;
   PAIR_AFTER_FAILED_CMD44 : true;
   RECOVERY_AFTER_FAILED_PHASE : true;
+  EXECUTE_HOLD : true;
+  HOLD_WAITS_FOR_PHASE_END : true;
 
   -- The interface promises at most one execute ahead of a waiting CMD48 only
   -- while software starts no direct command, so each one starts the count
@@ -53,6 +55,8 @@ type
     context : Context;
     outcome : Outcome;
     told_discarded : boolean;
+    -- Discarded one by one, not by a whole-queue discard
+    single : boolean;
     -- Executes sent since the discard was accepted, while its CMD48 waits
     executes_ahead : 0..2;
     -- Discarded staged write whose context still drains, and its CMD48 ended
@@ -75,6 +79,8 @@ var
   whole_pending : boolean;
   recovery : boolean;
   recovery_slot : Slot;
+  -- Execute committed under the hold
+  held_commit : boolean;
 
   -- Command and execute channels into the card side
   command : record
@@ -91,9 +97,12 @@ var
     target : Slot;
     read : boolean;
     context : Context;
+    -- The hold as it was at the commit, or later, has reached the card side
+    hold_crossed : boolean;
   end;
 
   -- Card side and the device
+  card_hold : boolean;
   dat : DatState;
   pair_open : boolean;
   card : array[Slot] of CardTask;
@@ -205,13 +214,42 @@ begin
   return exists s : Slot do eligible(s) endexists;
 end;
 
--- The queue loads a CMD48 with its sequencer idle and no discarded staged
--- context draining, while no execute is in the pipeline, and also at a phase
--- end (see "data phase ends")
-function cmd48_may_load(whole : boolean) : boolean;
+-- A started pair counts from the acceptance, as the RTL flags it
+function single_waiting(s : Slot) : boolean;
 begin
-  return command.stage = IDLE & !recovery & (CMD48_GOES_WHILE_DRAINING | !flushing())
-       & ((execute.stage = IDLE & !eligible_any()) | (whole & !WHOLE_CMD48_WAITS_FOR_EXECUTE));
+  return (on_card(s) | slot[s].state = PENDING) & slot[s].discard & slot[s].single & !slot[s].cmd48_over;
+end;
+
+function single_wanted() : boolean;
+begin
+  return exists s : Slot do single_waiting(s) endexists;
+end;
+
+-- The hold rises only with no execute outstanding, so it never catches an
+-- execute committed without it, and after it falls it stays low until the
+-- held execute's phase has ended
+function execute_hold() : boolean;
+begin
+  return EXECUTE_HOLD & single_wanted()
+       & (!HOLD_WAITS_FOR_PHASE_END | held_commit | execute.stage = IDLE);
+end;
+
+-- Every CMD48 also loads at a phase end (see "data phase ends")
+function cmd48_may_load() : boolean;
+begin
+  return command.stage = IDLE & !recovery & (CMD48_GOES_WHILE_DRAINING | !flushing());
+end;
+
+function whole_may_load() : boolean;
+begin
+  return whole_pending & cmd48_may_load()
+       & ((execute.stage = IDLE & !eligible_any()) | !WHOLE_CMD48_WAITS_FOR_EXECUTE);
+end;
+
+-- Single-task CMD48s go ahead of a whole-queue CMD48 that has to wait
+function single_may_load() : boolean;
+begin
+  return cmd48_may_load() & (execute.stage = IDLE | held_commit) & !whole_may_load();
 end;
 
 function stageable(s : Slot) : boolean;
@@ -228,10 +266,17 @@ begin
   return free_contexts() >= 1;
 end;
 
-function lowest_discarded(s : Slot) : boolean;
+function lowest_single(s : Slot) : boolean;
 begin
-  return discard_waiting(s)
-       & forall t : Slot do t >= s | !discard_waiting(t) endforall;
+  return single_waiting(s)
+       & forall t : Slot do t >= s | !single_waiting(t) endforall;
+end;
+
+procedure hold_falls();
+begin
+  if !single_wanted() then
+    held_commit := false;
+  end;
 end;
 
 procedure load_cmd48(whole : boolean; s : Slot);
@@ -266,6 +311,7 @@ end;
 function execute_can_go() : boolean;
 begin
   return execute.stage = LOADED
+       & execute.hold_crossed & !card_hold
        & dat = DAT_IDLE
        & !(command.stage = LOADED & command.index = CMD48)
        & !(PAIR_BACK_TO_BACK & pair_open);
@@ -283,6 +329,7 @@ begin
   undefine slot[s].draining;
   undefine slot[s].cmd48_over;
   undefine slot[s].pair_failed;
+  undefine slot[s].single;
 end;
 
 -- A slot ends here, and the card must agree on how
@@ -302,10 +349,11 @@ begin
   slot[s].outcome := outcome;
 end;
 
-procedure mark_discard(s : Slot);
+procedure mark_discard(s : Slot; single : boolean);
 var c : Context;
 begin
   slot[s].discard := true;
+  slot[s].single := single;
   slot[s].executes_ahead := 0;
   if slot[s].state = STAGED then
     c := slot[s].context;
@@ -317,13 +365,13 @@ begin
   end;
 end;
 
-procedure discard_slot(s : Slot);
+procedure discard_slot(s : Slot; single : boolean);
 begin
   slot[s].told_discarded := true;
   if slot[s].state = PENDING & !(slot[s].pair_started & STARTED_PAIR_DISCARDED_BY_CMD48) then
     finish(s, DISCARDED);
   else
-    mark_discard(s);
+    mark_discard(s, single);
   end;
 end;
 
@@ -353,8 +401,10 @@ begin
   end;
   whole_pending := false;
   recovery := false;
+  held_commit := false;
   command.stage := IDLE;
   execute.stage := IDLE;
+  card_hold := false;
   dat := DAT_IDLE;
   card_busy := false;
   pair_open := false;
@@ -376,6 +426,7 @@ ruleset s : Slot; read : boolean do
     slot[s].pair_started := false;
     slot[s].phase_over := false;
     slot[s].told_discarded := false;
+    slot[s].single := false;
     slot[s].draining := false;
     slot[s].cmd48_over := false;
     slot[s].pair_failed := false;
@@ -411,7 +462,7 @@ ruleset s : Slot do
     !frozen & discardable(s) & !slot[s].discard
   ==>
   begin
-    discard_slot(s);
+    discard_slot(s, true);
   end;
 end;
 
@@ -422,7 +473,7 @@ begin
   for s : Slot do
     if discardable(s) then
       if !slot[s].discard then
-        discard_slot(s);
+        discard_slot(s, false);
       end;
       if slot[s].state != DONE then
         whole_pending := true;
@@ -510,7 +561,7 @@ begin
 end;
 
 rule "queue loads CMD48 for the whole queue"
-  whole_pending & cmd48_may_load(true)
+  whole_may_load()
 ==>
 begin
   load_cmd48(true, 0);
@@ -518,7 +569,7 @@ end;
 
 ruleset s : Slot do
   rule "queue loads CMD48 for one task"
-    !whole_pending & lowest_discarded(s) & cmd48_may_load(false)
+    lowest_single(s) & single_may_load()
   ==>
   begin
     load_cmd48(false, s);
@@ -530,10 +581,14 @@ ruleset s : Slot do
     execute.stage = IDLE & eligible(s)
     & forall t : Slot do t = s | !eligible(t) | older[s][t] endforall
   ==>
+  var hold : boolean;
   begin
     if !has_context(s) then
       take_context(s);
     end;
+    hold := execute_hold();
+    held_commit := hold;
+    execute.hold_crossed := card_hold = hold;
     slot[s].state := EXECUTING;
     execute.stage := LOADED;
     execute.target := s;
@@ -630,6 +685,7 @@ begin
   if command.whole then
     whole_pending := false;
   end;
+  hold_falls();
   command.stage := IDLE;
   undefine command.index;
   undefine command.target;
@@ -658,6 +714,7 @@ begin
   card[s] := CARD_EXECUTING;
   dat := DAT_DATA;
   execute.stage := RUNNING;
+  undefine execute.hold_crossed;
   if command.stage != IDLE then
     command.before_phase := true;
   end;
@@ -693,6 +750,7 @@ ruleset how : PhaseEnd do
     end;
     dat := DAT_IDLE;
     slot[s].phase_over := true;
+    held_commit := false;
     execute.stage := IDLE;
     undefine execute.target;
     undefine execute.read;
@@ -705,7 +763,7 @@ ruleset how : PhaseEnd do
         load_cmd48(true, 0);
       else
         for t : Slot do
-          if lowest_discarded(t) then
+          if lowest_single(t) then
             load_cmd48(false, t);
           end;
         end;
@@ -769,6 +827,7 @@ begin
     end;
     command.stage := IDLE;
   end;
+  hold_falls();
   if command.stage = IDLE then
     undefine command.index;
     undefine command.target;
@@ -785,6 +844,19 @@ ruleset s : Slot do
   ==>
   begin
     card[s] := CARD_READY;
+  end;
+end;
+
+-- The hold crosses in any number of steps. The execute's toggle passes more
+-- synchronizer stages, so the card side takes the hold as it was at the
+-- commit, or a later one, before it sees the execute.
+rule "card side takes the hold"
+  card_hold != execute_hold() | (execute.stage = LOADED & !execute.hold_crossed)
+==>
+begin
+  card_hold := execute_hold();
+  if execute.stage = LOADED then
+    execute.hold_crossed := true;
   end;
 end;
 
@@ -822,10 +894,20 @@ cover "doorbell during a whole-queue discard"
 cover "discard of a task whose CMD44 is out"
   exists s : Slot do slot[s].state = PENDING & slot[s].pair_started & slot[s].discard endexists;
 
--- A CMD48 loads only with no task eligible or at a phase end, so a third task
--- is needed to commit behind it
 cover "CMD48 for one task and an execute wait together"
-  SLOT_COUNT = 2 | (execute.stage = LOADED & command.stage = LOADED & command.index = CMD48);
+  execute.stage = LOADED & command.stage = LOADED & command.index = CMD48 & !command.whole;
+
+cover "the card side keeps a held execute"
+  !EXECUTE_HOLD | (execute.stage = LOADED & held_commit & card_hold & execute.hold_crossed);
+
+-- Both need three slots
+cover "a second single-task CMD48 ahead of a held execute"
+  SLOT_COUNT = 2 | !EXECUTE_HOLD | (held_commit & command.stage = RUNNING & command.index = CMD48 & !command.whole
+                    & exists s : Slot do s != command.target & single_waiting(s) endexists);
+
+cover "single-task CMD48 while a whole-queue CMD48 waits for a held execute"
+  SLOT_COUNT = 2 | !EXECUTE_HOLD
+  | (whole_pending & held_commit & command.stage != IDLE & command.index = CMD48 & !command.whole);
 
 cover "whole-queue CMD48 waits for an execute"
   whole_pending & execute.stage != IDLE;
@@ -841,7 +923,7 @@ cover "CMD45 after a failed CMD44 response"
 
 -- Two contexts stage nothing
 cover "a staged write's CMD48 ends while its context drains"
-  CONTEXT_COUNT = 2 | exists s : Slot do slot[s].state = STAGED & slot[s].cmd48_over endexists;
+  CONTEXT_COUNT = 2 | !CMD48_GOES_WHILE_DRAINING | exists s : Slot do slot[s].state = STAGED & slot[s].cmd48_over endexists;
 
 -- Two contexts stage nothing
 cover "a staged write is discarded"

@@ -50,6 +50,10 @@ $(eval $(call model_run,messages-without-staging-rule,messages,$(call model_with
 $(eval $(call model_run,messages-without-drain-rule,messages,$(call model_without,CMD48_GOES_WHILE_DRAINING);$(call model_size,SLOT_COUNT,3);$(call model_size,CONTEXT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),two executes ahead of a waiting CMD48))
 $(eval $(call model_run,messages-without-failed-pair-rule,messages,$(call model_without,PAIR_AFTER_FAILED_CMD44),command between CMD44 and CMD45))
 $(eval $(call model_run,messages-without-recovery,messages,$(call model_without,RECOVERY_AFTER_FAILED_PHASE),while the card is still in a data phase))
+$(eval $(call model_run,messages-without-hold-phase-rule,messages,$(call model_without,HOLD_WAITS_FOR_PHASE_END),liveness property "every task ends" violated))
+# With the card's timing kept, two executes pass a single-task CMD48 only
+# ahead of a second one, which needs four slots and outruns the time limit
+$(eval $(call model_run,messages-without-execute-hold,messages,$(call model_without,EXECUTE_HOLD);$(call model_without,COMMAND_ENDS_WITHIN_PHASE);$(call model_size,SLOT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),two executes ahead of a waiting CMD48))
 $(eval $(call model_run,pipeline-without-every-cycle,pipeline,$(call model_without,CHOICE_EVERY_CYCLE),invariant "execute committed within the bound" failed))
 $(eval $(call model_run,pipeline-without-commit-check,pipeline,$(call model_without,COMMIT_SEES_DISCARD),a discarded task executes))
 $(eval $(call model_run,pipeline-without-staging-rule,pipeline,$(call model_without,STAGING_LEAVES_ONE_FREE),liveness property "every task ends" violated))

@@ -38,6 +38,8 @@ type
     context : Context;
     outcome : Outcome;
     told_discarded : boolean;
+    -- Discarded one by one, not by a whole-queue discard
+    single : boolean;
     failed : boolean;
     -- Discarded staged write whose context still drains, and its CMD48 ended
     draining : boolean;
@@ -77,14 +79,17 @@ type
     pair_active : boolean;
     pair_slot : Slot;
     whole_pending : boolean;
-    -- CMD48 in the command channel, the cycles left of its load, and an
-    -- execute committed behind it, which the card side sends after its busy
+    -- CMD48 in the command channel, and the cycles left of a whole-queue
+    -- CMD48's load, in which no argument is formed
     cmd48_loaded : boolean;
     cmd48_hold : 0..3;
-    execute_behind : boolean;
     cmd48_running : boolean;
     cmd48_whole : boolean;
     cmd48_slot : Slot;
+    -- Execute committed under the hold, and an execute that the card side
+    -- keeps behind a CMD48 or the hold
+    held_commit : boolean;
+    execute_behind : boolean;
 
     -- Card
     card : array[Slot] of CardTask;
@@ -141,6 +146,18 @@ end;
 function cmd48_wanted(var state : Queue) : boolean;
 begin
   return state.whole_pending | exists s : Slot do discard_waiting(state, s) endexists;
+end;
+
+-- A started pair counts from the acceptance, as the RTL flags it
+function single_waiting(var state : Queue; s : Slot) : boolean;
+begin
+  return (on_card(state, s) | state.slot[s].state = PENDING)
+       & state.slot[s].discard & state.slot[s].single & !state.slot[s].cmd48_over;
+end;
+
+function single_wanted(var state : Queue) : boolean;
+begin
+  return exists s : Slot do single_waiting(state, s) endexists;
 end;
 
 function ready_task(var state : Queue; s : Slot) : boolean;
@@ -306,6 +323,7 @@ begin
   undefine q.slot[s].phase_over;
   undefine q.slot[s].context;
   undefine q.slot[s].failed;
+  undefine q.slot[s].single;
   undefine q.slot[s].draining;
   undefine q.slot[s].cmd48_over;
 end;
@@ -323,7 +341,7 @@ begin
   q.slot[s].outcome := outcome;
 end;
 
-procedure accept_discard(s : Slot);
+procedure accept_discard(s : Slot; single : boolean);
 var c : Context;
 begin
   q.slot[s].told_discarded := true;
@@ -331,6 +349,7 @@ begin
     finish(s, DISCARDED);
   else
     q.slot[s].discard := true;
+    q.slot[s].single := single;
     if q.slot[s].state = STAGED then
       c := q.slot[s].context;
       undefine q.context_owner[c];
@@ -369,8 +388,9 @@ begin
   q.recovery := false;
   q.cmd48_loaded := false;
   q.cmd48_hold := 0;
-  q.execute_behind := false;
   q.cmd48_running := false;
+  q.held_commit := false;
+  q.execute_behind := false;
   q.since := BOUND + 1;
   q.frozen := false;
 end;
@@ -383,13 +403,17 @@ ruleset request : Request; event : Event; index : Index do
     before : Queue;
     accepted : array[Slot] of boolean;
     restart : boolean;
-    cmd48_load : boolean;
+    hold : boolean;
+    committed : boolean;
+    whole_load : boolean;
+    single_load : boolean;
     s : Slot;
     c : Context;
     found : boolean;
   begin
     before := q;
     restart := false;
+    committed := false;
 
     -- Discard request, accepted or refused in this cycle
     for t : Slot do
@@ -400,7 +424,7 @@ ruleset request : Request; event : Event; index : Index do
         if discardable(before, t) then
           accepted[t] := !before.slot[t].discard;
           if accepted[t] then
-            accept_discard(t);
+            accept_discard(t, false);
           end;
           if q.slot[t].state != DONE then
             q.whole_pending := true;
@@ -409,8 +433,13 @@ ruleset request : Request; event : Event; index : Index do
       end;
     elsif request != 0 then
       accepted[request - 1] := true;
-      accept_discard(request - 1);
+      accept_discard(request - 1, true);
     end;
+
+    -- The hold rises only with no execute outstanding or at a phase end, and
+    -- stays over a held execute
+    hold := single_wanted(before)
+          & (before.held_commit | !before.executing | event = PHASE_END | event = PHASE_FAILED);
 
     -- Cycle 4: commit
     if before.argument.valid then
@@ -427,23 +456,44 @@ ruleset request : Request; event : Event; index : Index do
         q.slot[s].state := EXECUTING;
         q.executing := true;
         q.execute_slot := s;
-        q.execute_behind := before.cmd48_loaded | before.cmd48_running;
+        q.execute_behind := before.cmd48_loaded | before.cmd48_running | hold;
         q.card[s] := CARD_EXECUTING;
+        committed := true;
       end;
     end;
+    q.held_commit := (committed & hold) | (before.held_commit & hold & before.executing);
 
-    -- CMD48 load, with the sequencer idle and out of recovery, at a phase end
-    -- or with no execute in the pipeline. A discarded staged context may still
-    -- drain. No execute is formed from that cycle until the CMD48 has crossed.
-    cmd48_load := cmd48_wanted(before) & !before.cmd48_loaded & !before.cmd48_running & !before.pair_active
+    -- CMD48 load, with the sequencer idle and out of recovery. A discarded
+    -- staged context may still drain. A whole-queue CMD48 loads at a phase end
+    -- or with no execute in the pipeline, and no execute is formed from that
+    -- cycle until it has crossed. Single-task CMD48s load at a phase end, with
+    -- no execute outstanding or behind a held execute, and go ahead of a
+    -- whole-queue CMD48 that has to wait.
+    whole_load := before.whole_pending & !before.cmd48_loaded & !before.cmd48_running & !before.pair_active
                 & !before.recovery & event != PHASE_FAILED
                 & (event = PHASE_END
                    | (!before.executing & !before.argument.valid & !before.choice.valid
                       & !exists t : Slot do choosable(before, t) endexists));
-    if cmd48_load then
+    single_load := !whole_load & single_wanted(before)
+                 & !before.cmd48_loaded & !before.cmd48_running & !before.pair_active
+                 & !before.recovery & event != PHASE_FAILED
+                 & (event = PHASE_END | !before.executing | before.held_commit);
+    if whole_load then
       q.cmd48_loaded := true;
+      q.cmd48_whole := true;
       q.cmd48_hold := 3;
-    elsif before.cmd48_hold > 0 then
+    elsif single_load then
+      q.cmd48_loaded := true;
+      q.cmd48_whole := false;
+      found := false;
+      for t : Slot do
+        if !found & single_waiting(before, t) then
+          q.cmd48_slot := t;
+          found := true;
+        end;
+      end;
+    end;
+    if !whole_load & before.cmd48_hold > 0 then
       q.cmd48_hold := before.cmd48_hold - 1;
     end;
 
@@ -454,7 +504,7 @@ ruleset request : Request; event : Event; index : Index do
     undefine q.argument.context;
     if before.choice.valid then
       s := before.choice.slot;
-      if !before.executing & !before.recovery & !cmd48_load & before.cmd48_hold = 0
+      if !before.executing & !before.recovery & !whole_load & before.cmd48_hold = 0
          & has_or_finds_context(before, s) then
         q.argument.valid := true;
         q.argument.slot := s;
@@ -574,6 +624,7 @@ ruleset request : Request; event : Event; index : Index do
       q.slot[index].pair_started := false;
       q.slot[index].phase_over := false;
       q.slot[index].told_discarded := false;
+      q.slot[index].single := false;
       q.slot[index].failed := false;
       q.slot[index].draining := false;
       q.slot[index].cmd48_over := false;
@@ -607,16 +658,6 @@ ruleset request : Request; event : Event; index : Index do
     case CMD48_SENT:
       q.cmd48_loaded := false;
       q.cmd48_running := true;
-      q.cmd48_whole := before.whole_pending;
-      if !before.whole_pending then
-        found := false;
-        for t : Slot do
-          if !found & discard_waiting(before, t) then
-            q.cmd48_slot := t;
-            found := true;
-          end;
-        end;
-      end;
     case CMD48_DONE:
       for t : Slot do
         if before.cmd48_whole | before.cmd48_slot = t then
@@ -638,7 +679,6 @@ ruleset request : Request; event : Event; index : Index do
         q.whole_pending := false;
       end;
       q.cmd48_running := false;
-      q.execute_behind := false;
       undefine q.cmd48_whole;
       undefine q.cmd48_slot;
       restart := true;
@@ -665,6 +705,12 @@ ruleset request : Request; event : Event; index : Index do
       restart := true;
     case STOP:
       q.frozen := true;
+    end;
+
+    -- The card side sends the execute once no CMD48 is in its way and the
+    -- hold has fallen
+    if q.execute_behind & !q.cmd48_loaded & !q.cmd48_running & !q.held_commit then
+      q.execute_behind := false;
     end;
 
     -- Cycles since the last event that can make a task eligible
@@ -710,6 +756,13 @@ cover "doorbell during a whole-queue discard"
 
 cover "execute waits for a CMD48"
   !q.executing & q.cmd48_running & exists s : Slot do choosable(q, s) endexists;
+
+cover "a second single-task CMD48 ahead of a held execute"
+  q.held_commit & q.execute_behind & q.cmd48_running & !q.cmd48_whole
+  & exists s : Slot do s != q.cmd48_slot & single_waiting(q, s) endexists;
+
+cover "single-task CMD48 while a whole-queue CMD48 waits for a held execute"
+  q.whole_pending & q.held_commit & q.cmd48_running & !q.cmd48_whole;
 
 -- Three slots cannot use up three contexts, and two contexts stage nothing
 cover "a ready task waits for a context"
