@@ -48,13 +48,15 @@ then sends CMD12 where the card needs it and a direct CMD48 for the failed
 task's ID, and writes ``QUEUE_EN``. Software always completes a recovery,
 even after it has stopped acting otherwise.
 
-The queue loads a CMD48 while its sequencer is idle and it is not in recovery,
-either with no execute in the pipeline (none committed and no task eligible) or
-in the step in which a data phase ends without error. A context of a discarded
-staged write that still flushes does not hold it back. The commit does not wait
-for a CMD48, but a CMD48 already in the command channel goes to the card ahead
-of it. The poll timer is not modelled, so whenever both a CMD13 and a CMD44 are
-wanted either may be loaded first.
+The queue loads CMD48s by rule 2 under Design decisions, where no execute in
+the pipeline means none committed and no task eligible. The execute hold is a
+level from the queue to the card side, and the card side takes its value in a
+step of its own, any number of steps after it has changed, so it can miss a
+short pulse. The execute's toggle passes more synchronizer flops than the hold
+(5 against 2), so the card side sees an execute only once the hold as it was
+at the commit, or a later value, has reached it. The poll timer is not
+modelled, so whenever both a CMD13 and a CMD44 are wanted either may be loaded
+first.
 
 One rule about timing is a constant of its own, ``COMMAND_ENDS_WITHIN_PHASE``.
 A command that is already in the command channel when a data phase starts
@@ -113,14 +115,16 @@ the CMD44/45 pair, the card making a task ready, the CMD48 being sent, the
 end of its busy, a context done, a context flushed, a data phase that fails,
 software leaving recovery, and software stopping.
 No argument is formed while an execute is outstanding or in the cycle of a
-CMD48 load and the 3 cycles after it. The queue loads a CMD48 as in the
-message model, in the cycle of a phase end or with nothing in the pipeline
-(no execute outstanding, no argument, no choice and no task eligible). An
-execute committed while a CMD48 waits on the card side is held there until
-the CMD48's busy ends. The choice skips a task that has no context and finds
-none free, and staging follows the rule given under Design decisions. A data
-phase that fails puts the queue into recovery in the cycle of its end, and
-until software leaves it no argument is formed and no CMD48 or pair starts.
+whole-queue CMD48 load and the 3 cycles after it. CMD48s are loaded as in the
+message model, where no execute in the pipeline means no execute outstanding,
+no argument, no choice and no task eligible. The card side sees the hold in
+the cycle in which it changes. An execute committed while a CMD48 is in the
+command channel or on the card, or under the hold, waits on the card side
+until no CMD48 is in its way and the hold has fallen. The choice skips a task
+that has no context and finds none free, and staging follows the rule given
+under Design decisions. A data phase that fails puts the queue into recovery
+in the cycle of its end, and until software leaves it no argument is formed
+and no CMD48 or pair starts.
 
 The model has three slots and three contexts, and each slot is rung once.
 The slots are alike except for their age, so they are rung in turn (0, 1, 2).
@@ -197,40 +201,51 @@ from software would have cleared it. Note that this is reachability, not
 fairness. A loop that the card could leave (polling a task that it never makes
 ready) is not reported.
 
-Each model also has cover properties for the cases that matter most, such as
-a doorbell rung while a whole-queue discard waits, a discard of a slot whose
+Each model also has cover properties for the cases that matter most, such as a
+doorbell rung while a whole-queue discard waits, a discard of a slot whose
 CMD44 has gone out, a discard that meets the slot in the argument register, a
 discarded staged write, a staged write's CMD48 that ends while its context
 still drains, a CMD45 after a failed CMD44 response, a task that is ready in
-recovery, and a task that is still eligible 4 cycles after the event that
-starts the bound. The verifier counts a cover property that is
-never reached as an error, so these cases are known to be explored.
+recovery, a held execute with a second single-task CMD48 ahead of it, a
+single-task CMD48 while a whole-queue one waits for a held execute, and a task
+that is still eligible 4 cycles after the event that starts the bound. The
+verifier counts a cover property that is never reached as an error, so these
+cases are known to be explored.
 
 Design decisions
 ----------------
 
 The models carry rules that the plan left open or stated in a way that fails.
-Rules 1 to 6 and 10 to 12 are constants in the models, and the counterexample
-that each one prevents is listed under Results. Rules 2, 6 and 8 are now those
-of the RTL. The plan's stricter forms, which the models carried up to commit
-1916527, are not what the RTL does (Monal-CQE specification, section Protocol
-models). Two more constants, ``COMMIT_SEES_DISCARD`` and
-``CMD48_WAITS_FOR_DAT_IDLE``, hold the fixes of DR-1 and DR-6 of the Monal-CQE
-design review, which the plan already has.
+Rules 1 to 6 and 10 to 12 are constants in the models. Results lists the
+counterexample that each one prevents, or the search that no longer finds one.
+Rules 2, 6 and 8 are now those of the RTL. The plan's stricter forms, which
+the models carried up to commit 1916527, are not what the RTL does (Monal-CQE
+specification, section Protocol models). Two more constants,
+``COMMIT_SEES_DISCARD`` and ``CMD48_WAITS_FOR_DAT_IDLE``, hold the fixes of
+DR-1 and DR-6 of the Monal-CQE design review, which the plan already has.
 
 #. The choice in cycle 2 runs in every cycle from the held ready bits, not
    only after a status word or a phase end. A pass that is dropped in cycle 3
-   because a CMD48 is being loaded or no context is free is otherwise never
-   retried when no slot is QUEUED, and the task hangs. The commit needs
-   ``exe_ready`` high, which drops the second pass of the same slot.
+   because a whole-queue CMD48 is being loaded, the queue is in recovery or no
+   context is free is otherwise never retried when no slot is QUEUED, and the
+   task misses its bound or hangs. The commit needs ``exe_ready`` high, which
+   drops the second pass of the same slot.
 
-#. A CMD48 is loaded at a data phase end ahead of the next execute, if the
-   sequencer is idle, and otherwise only while no execute is in the pipeline
-   (``CMD48_AT_PHASE_END``). No CMD48 is loaded in recovery. The commit never
-   waits for a CMD48 that has not been loaded. A task that is already eligible
-   when the discard is accepted can therefore go first, and so can one that a
-   command still running at a phase end lets through, but not both under
-   ``COMMAND_ENDS_WITHIN_PHASE``.
+#. A single-task CMD48 is loaded, lowest slot first, while no execute is
+   outstanding or behind a held execute. While one is wanted, the queue
+   raises the execute hold, and the card side sends no execute while it sees
+   the hold (``EXECUTE_HOLD``). An execute committed under the hold is a held
+   execute, and it follows every single-task CMD48 still pending. The hold
+   rises only while no execute is outstanding, and once it has fallen it
+   stays low until the held execute's phase has ended
+   (``HOLD_WAITS_FOR_PHASE_END``). Otherwise it can catch an execute committed
+   without it, or rise again before the card side has seen it low, and the
+   queue then waits for a phase end that the card side holds back. A
+   whole-queue CMD48 is loaded only while no execute is in the pipeline, and
+   single-task CMD48s go ahead of one that has to wait. Either kind is also
+   loaded in the step in which a data phase ends, if the sequencer is idle
+   (``CMD48_AT_PHASE_END``). No CMD48 is loaded in recovery, and the commit
+   never waits for a CMD48 that has not been loaded.
 
 #. A whole-queue CMD48 enters the command channel only while no execute is
    outstanding. Otherwise it can overtake an execute that was committed just
@@ -266,22 +281,24 @@ design review, which the plan already has.
    still checks the form above, which is the looser one where a CMD48 is
    pending, and it has not been run with the interface's form.
 
-#. The command channel is filled in this order: the CMD45 of a started pair,
-   a CMD48 (whole queue before one task, then single tasks lowest slot
-   first), then a CMD13 or the CMD44 of the oldest unsent doorbell, as the
-   poll timer decides. CMD13 polls run while a slot is QUEUED or a STAGED
-   slot has no ready bit, and neither a CMD13 nor a CMD44 is loaded while a
-   CMD48 is wanted or in recovery. Since either may go first, the models
-   also take every order that the alternation of CMD13s and pairs allows.
+#. The command channel is filled in this order: the CMD45 of a started pair, a
+   CMD48 (see rule 2), then a CMD13 or the CMD44 of the oldest unsent
+   doorbell, as the poll timer decides. CMD13 polls run while a slot is QUEUED
+   or a STAGED slot has no ready bit, and neither a CMD13 nor a CMD44 is
+   loaded while a CMD48 is wanted or in recovery. Since either may go first,
+   the models also take every order that the alternation of CMD13s and pairs
+   allows.
 
-#. A whole-queue discard takes over the single-task CMD48s that have not been
-   sent. A single-task CMD48 that is already on the line ends first. If every
-   slot that it covers was PENDING without a started pair, no CMD48 is sent.
+#. A whole-queue CMD48 takes over the single-task CMD48s that have not been
+   sent when it is loaded. One that is already in the command channel ends
+   first. If every slot that it covers was PENDING without a started pair, no
+   CMD48 is sent.
 
 #. A CMD48 for a discarded staged write does not wait for the write's context
    to drain (``CMD48_GOES_WHILE_DRAINING``). The slot goes to DONE when both
-   the CMD48 has ended and the context has drained. A CMD48 that waited
-   would let each phase end during the drain commit one more execute.
+   the CMD48 has ended and the context has drained. With the rule cleared,
+   the message model finds no second execute ahead of the CMD48 (see
+   Results).
 
 #. After a failed CMD44 response the queue still sends CMD45
    (``PAIR_AFTER_FAILED_CMD44``), and the slot ends with error 1 after it.
@@ -303,15 +320,18 @@ Results
 -------
 
 All runs use rumur 2025.02.02 on the build machine, on the models of commit
-2dff439, with 4 threads for a passing run. The times are those of the verifier
-alone, and the whole ``make model`` took 15 minutes 52 seconds. Two runs are
-cut down to stay within the 5-minute limit. ``pipeline-reuse`` runs with two
-contexts, because with three its liveness check ran past the limit after 3.7
-million states. ``messages-3-slots`` runs with one doorbell a slot, because
-with two its search found no error in 51.2 million states (183 s) but its
-liveness check did not end within the limit. ``messages-without-dat-idle``
-passes, since the queue loads a CMD48 only with no execute committed or at a
-phase end, so the card side never finds the DAT bus busy when it sends one.
+78d1483, with 4 threads for a passing run. The times are those of the verifier
+alone, and the whole ``make model`` took 35 minutes 36 seconds, 15 minutes of
+it in the three runs that reach the 5-minute limit. Two runs are cut down to
+stay within that limit. ``pipeline-reuse`` runs with two contexts, because
+with three its liveness check ran past the limit after 3.7 million states.
+``messages-3-slots`` runs with one doorbell a slot, because with two its
+search found no error in 51.2 million states (183 s) but its liveness check
+did not end within the limit. Both of these figures are from the models of
+commit 2dff439. ``messages-without-dat-idle`` passes, since a CMD48 is loaded
+only at a phase end, with no execute outstanding, or behind an execute that
+the card side holds, so the card side never finds the DAT bus busy when it
+sends one.
 
 .. list-table::
    :header-rows: 1
@@ -324,52 +344,53 @@ phase end, so the card side never finds the DAT bus busy when it sends one.
      - result
    * - ``messages``
      - 2 slots, 2 contexts, 2 doorbells a slot
-     - 158,702
-     - 465,773
-     - 1 s
+     - 300,454
+     - 946,189
+     - 2 s
      - passed
    * - ``messages-3-contexts``
      - 2 slots, 3 contexts
-     - 359,250
-     - 1,130,955
-     - 2 s
+     - 713,886
+     - 2,393,311
+     - 6 s
      - passed
    * - ``messages-3-slots``
      - 3 slots, 2 contexts, 1 doorbell a slot
-     - 2,941,536
-     - 10,453,055
-     - 24 s
+     - 5,901,220
+     - 21,858,289
+     - 75 s
      - passed
    * - ``messages-without-dat-idle``
      - 2 slots, 2 contexts, ``CMD48_WAITS_FOR_DAT_IDLE`` cleared
-     - 158,702
-     - 465,773
-     - 1 s
+     - 300,454
+     - 946,189
+     - 2 s
      - passed
    * - ``pipeline``
      - 3 slots, 3 contexts, 1 doorbell a slot
-     - 948,284
-     - 5,967,897
-     - 80 s
+     - 1,016,971
+     - 6,070,046
+     - 93 s
      - passed
    * - ``pipeline-2-contexts``
      - 3 slots, 2 contexts
-     - 486,912
-     - 3,063,253
-     - 37 s
+     - 495,278
+     - 2,946,167
+     - 44 s
      - passed
    * - ``pipeline-reuse``
      - 3 slots, 2 contexts, 2 doorbells a slot
-     - 2,198,006
-     - 14,166,263
-     - 183 s
+     - 2,258,628
+     - 13,756,159
+     - 205 s
      - passed
 
-Each rule cleared gives a counterexample. These runs use one thread, so the
-search is breadth first and the trace in the log is the shortest one. Where
-a bench run repeats the case on the RTL, the table names it. No bench run yet
-checks the count of executes ahead of a CMD48 after a recovery, the last
-case.
+The counterexample runs use one thread, so the search is breadth first and
+the trace in the log is the shortest one. A liveness trace is not the
+shortest, and it can start with steps that play no part. Where a bench run
+repeats the case on the RTL, the table names it. The slowest runs are
+``pipeline-without-staging-rule`` (251 s) and ``pipeline-without-every-cycle``
+(147 s).
 
 .. list-table::
    :header-rows: 1
@@ -394,26 +415,27 @@ case.
        context is free.
    * - ``pipeline-without-every-cycle`` (``CHOICE_EVERY_CYCLE``)
      - decision 1
-     - Read 0 is reported ready while the CMD44/45 pair of slot 1 runs. Slot
-       1 is discarded as its pair ends, and the CMD48 that follows drops the
-       pass of read 0 in cycle 3. No slot is QUEUED and no data phase runs,
-       so read 0 is never chosen again.
-   * - ``messages-without-phase-end-cmd48`` (``CMD48_AT_PHASE_END``, 3 slots)
+     - Read 0 executes, and a status word during its phase reports read 1
+       ready. The phase fails, and the pass of read 1 is dropped in cycle 3
+       because the queue is in recovery. No status word or phase end follows
+       the exit, so read 1 is never chosen again and misses its bound.
+   * - ``messages-without-execute-hold`` (``EXECUTE_HOLD`` and
+       ``COMMAND_ENDS_WITHIN_PHASE``, 3 slots, 1 doorbell a slot)
      - decision 2
-     - Writes 0, 1 and 2 are queued and a CMD13 is in the command channel
-       when task 0 is discarded. The CMD13 reports 1 and 2 ready and 1 goes
-       first, as the rule allows. At the end of its data phase the CMD48 is
-       not loaded, so 2 goes as a second execute ahead of it. The bench run
-       ``discard_load`` repeats the case on the RTL.
-   * - ``messages-without-command-timing`` (``COMMAND_ENDS_WITHIN_PHASE``, 3 slots)
-     - timing
      - Writes 0 and 1 are ready and the CMD44 of task 2 is in the command
-       channel when task 2 is discarded. The execute of 0 goes ahead of the
-       pair, its data phase ends while the pair still holds the channel, so
-       no CMD48 is loaded at the phase end, and 1 goes as a second execute
-       ahead of it. The bench run ``discard_behind_pair`` shows the same on
-       the RTL with a CMD45 response 60 clocks after its end bit, which is a
-       design fault against the Monal-CQE interface, section Discards.
+       channel when task 2 is discarded. The execute of 0 is committed and
+       goes ahead of the pair, its data phase ends while the pair still holds
+       the channel, so no CMD48 is loaded at the phase end, and 1 goes as a
+       second execute ahead of it. The bench run ``discard_behind_pair``
+       repeats the case on the RTL with a CMD45 response 60 clocks after its
+       end bit.
+   * - ``messages-without-hold-phase-rule`` (``HOLD_WAITS_FOR_PHASE_END``)
+     - decision 2
+     - Read 1 is reported ready and its execute is committed while no
+       discard is pending. Task 0 is then discarded, and the hold rises at
+       once. The card side takes it before the execute, so it keeps the
+       execute, while the queue waits for the end of that execute's phase
+       before it loads the CMD48, and nothing moves after software stops.
    * - ``messages-without-whole-wait`` (``WHOLE_CMD48_WAITS_FOR_EXECUTE``)
      - decision 3
      - CMD47 for task 0 is committed. Before the card side sends it, a whole-
@@ -429,14 +451,6 @@ case.
      - Task 0 is rung and its CMD44 is loaded. It is discarded and goes to
        DONE at once, then the CMD44 and CMD45 reach the card, which now holds
        a task that the host has ended.
-   * - ``messages-without-drain-rule`` (``CMD48_GOES_WHILE_DRAINING``, 3
-       slots, 3 contexts, 1 doorbell a slot)
-     - DR-20, decision 10
-     - Write 0 is staged and then discarded while a CMD13 is in the command
-       channel, which reports reads 1 and 2 ready. Read 1 goes first, as the
-       rules allow. At its phase end the CMD48 still waits for write 0's
-       context to drain, so read 2 goes as a second execute ahead of it. The
-       bench run is ``discard_drain``.
    * - ``messages-without-failed-pair-rule`` (``PAIR_AFTER_FAILED_CMD44``)
      - DR-19, decision 11
      - The CMD44 response of task 0 fails, and the pair is closed at once
@@ -446,21 +460,48 @@ case.
        software-rules``.
    * - ``messages-without-recovery`` (``RECOVERY_AFTER_FAILED_PHASE``)
      - DR-18, decision 12
-     - Writes 0 and 1 are queued and a CMD13 is in the command channel when
-       0 is discarded. Write 1 is reported ready and executes, and its data
-       phase fails with the card still in it. Without recovery the CMD48 for
-       0 is loaded at that phase end and meets the card's data phase. The
-       bench runs are ``execute_response_read``, ``execute_response_write``,
-       test=errors and test=data_error_states.
+     - Writes 0 and 1 are queued and a CMD13 is in the command channel.
+       Write 0 is reported ready and its execute is committed, and then 1 is
+       discarded. The data phase of 0 fails with the card still in it.
+       Without recovery the CMD48 for 1 is loaded at that phase end and meets
+       the card's data phase. The bench runs are ``execute_response_read``,
+       ``execute_response_write``, test=errors and test=data_error_states.
+
+Four runs no longer find their counterexample, and ``make model`` fails on
+them. While a single-task CMD48 is wanted, the hold is up from every phase
+end, so the next execute is held whether or not the CMD48 is loaded at that
+phase end, a command still holds the channel, a context still drains or the
+queue has been through a recovery. Only an execute committed before the
+acceptance can go first, and a whole-queue discard leaves no task eligible.
+The three runs that reach the limit were also run by hand with 4 threads
+and one doorbell a slot, and at that size each search ends with no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (rule cleared, size)
+     - case
+     - ``make model``, 1 thread
+     - by hand, 4 threads, 1 doorbell a slot
    * - ``messages-count-through-recovery``
        (``DIRECT_COMMAND_RESTARTS_COUNT``, 3 slots, 1 doorbell a slot)
-     - the interface's promise
-     - Writes 0, 1 and 2 are queued and a CMD13 is in the command channel
-       when 0 is discarded. The CMD13 reports 1 and 2 ready, 1 goes first
-       and its data phase fails. After software's recovery, 2 is eligible at
-       the exit and goes ahead of the CMD48, the second execute since the
-       acceptance. The Monal-CQE interface, section Discards, states this
-       case.
+     - one execute before a failed phase and one after the exit
+     - no error, search ended, 6,048,856 states, 148 s
+     - not needed, the search ended
+   * - ``messages-without-phase-end-cmd48`` (``CMD48_AT_PHASE_END``, 3 slots)
+     - no CMD48 loaded at a phase end (``discard_load``)
+     - no error in 19.66 million states, stopped at 5 minutes
+     - no error, 6,065,584 states, 81 s
+   * - ``messages-without-command-timing`` (``COMMAND_ENDS_WITHIN_PHASE``, 3
+       slots)
+     - a pair that outlasts a data phase (``discard_behind_pair``)
+     - no error in 20.09 million states, stopped at 5 minutes
+     - no error, 7,480,756 states, 111 s
+   * - ``messages-without-drain-rule`` (``CMD48_GOES_WHILE_DRAINING``, 3
+       slots, 3 contexts, 1 doorbell a slot)
+     - a CMD48 that waits for a drain, DR-20 (``discard_drain``)
+     - no error in 15.35 million states, stopped at 5 minutes
+     - no error, 16,447,088 states, 283 s
 
 What the models leave out
 -------------------------
@@ -484,33 +525,35 @@ which the RTL does not, so they check more orders than the RTL can take.
 
 The message model gives card-to-core events no latency of their own, so it does
 not check an order that depends on two crossings racing. It does not model the
-poll timer, the 3-cycle hold of the commit while a CMD48 is loaded, or the
-stager's wait for a cycle with no execute offered. Its runs with the design's
-rules keep ``COMMAND_ENDS_WITHIN_PHASE``, which the bench's card meets but a
-card with a slow response need not. A run with four slots, one doorbell a slot
-and two contexts, which could show two single-task CMD48s each letting one
-execute pass, did not end within 5 minutes (34 million states explored, no
-error found). The bench run ``two_discards`` shows that case on the RTL, with
-the bench's card timing.
+poll timer, the 3-cycle hold of the commit while a whole-queue CMD48 is
+loaded, or the stager's wait for a cycle with no execute offered. Its runs
+with the design's rules keep ``COMMAND_ENDS_WITHIN_PHASE``, which the bench's
+card meets but a card with a slow response need not. No run has four slots,
+which the case of two single-task CMD48s each letting one execute pass needs
+under that rule. Without the hold, a breadth-first search at four slots, one
+doorbell a slot and two contexts explored 94.3 million states in 25 minutes
+without reaching it. The bench run ``two_discards`` shows that case on the
+RTL, with the bench's card timing.
 
 The pipeline model does not model the card side beyond holding an execute
-behind a CMD48 until its busy ends, and its recovery ends at any cycle after
-it was entered. Its DAT bus is busy from the commit to the
+behind a CMD48 or the hold, which it sees without delay, and its recovery ends
+at any cycle after it was entered. Its DAT bus is busy from the commit to the
 phase end and while a CMD48 runs, so it cannot check the card side's command
 order, the executes that go ahead of a CMD48, or a CMD48 against a data phase,
 which the message model covers. ``pipeline-reuse`` runs with two contexts, so
-the reuse of a slot is not checked together with staging. A data phase may
-end in the cycle after its commit. Only one event besides a discard happens
-in a cycle, so a status word and a phase end are never registered in the
-same cycle.
+the reuse of a slot is not checked together with staging. A data phase may end
+in the cycle after its commit. Only one event besides a discard happens in a
+cycle, so a status word and a phase end are never registered in the same
+cycle.
 
 Running the models
 ------------------
 
-``make model`` runs every row of both tables and fails if a passing run finds
-an error, if a counterexample run does not find its counterexample, or if a
-run takes more than 5 minutes. It needs the Debian package ``rumur``. Each run
-writes the edited model, the generated C, the verifier and its log to
-``build/model``. The log of a counterexample run holds the full trace, one
-rule firing a step. The whole target takes about 15 minutes, most of it in
-the pipeline runs and the C compiler.
+``make model`` runs every row of the tables under Results and fails if a
+passing run finds an error, if a counterexample run does not find its
+counterexample, or if a run takes more than 5 minutes. It needs the Debian
+package ``rumur``. Each run writes the edited model, the generated C, the
+verifier and its log to ``build/model``. The log of a counterexample run holds
+the full trace, one rule firing a step. The whole target takes about 36
+minutes, most of it in the runs that reach the limit, the pipeline runs and
+the C compiler.
