@@ -671,7 +671,9 @@ A write to ``DISCARD`` is accepted or refused in the cycle that it takes
 effect. Accepted: the slot is PENDING, QUEUED, READY or STAGED (for a whole
 queue, at least one slot is). Refused: the slot is FREE, DONE or EXECUTING,
 and ``DISCARD_STATUS.REFUSED`` is set. A discard of a slot that already has
-discard pending is accepted and changes nothing.
+discard pending is accepted and changes nothing, except that a single-task
+discard of a slot that only a whole-queue discard covers also gets a
+single-task CMD48 (see below).
 
 A PENDING slot whose CMD44/45 pair has not started goes to DONE at once with
 error 8, since the card never heard of it. The pair starts when the engine
@@ -708,13 +710,13 @@ already committed when the discard is accepted can go first.
 A whole-queue CMD48 never overtakes a committed execute, because the card
 would then drop a task that the engine reports as EXECUTING. It goes at the
 end of a data phase, ahead of the next commit, or as soon as the command
-channel is free while no data phase runs and no task is eligible. A task
-already eligible when the whole-queue discard is accepted, or a command that
-started earlier and still holds the command channel at a phase end, lets one
-execute go first, and so does a task that is eligible when ``RECOVERY`` is
-registered clear, after a whole-queue CMD48 has waited through recovery. A
-single-task CMD48 that is also pending goes ahead of a whole-queue CMD48 that
-has to wait.
+channel is free while no data phase runs and no task is eligible. The
+whole-queue discard covers every task that could become eligible, so only an
+execute already committed at its acceptance can go first. A single-task
+CMD48 that is pending goes ahead of a whole-queue CMD48 that has to wait. A
+single-task discard of a slot that a whole-queue discard already covers gets
+a single-task CMD48 of its own on that rule, which can go ahead of the
+whole-queue CMD48.
 
 While a CMD48 is pending, no CMD13 and no new CMD44/45 pair starts. So at
 most one execute goes out on the CMD line between the acceptance of a discard

@@ -320,9 +320,10 @@ Results
 -------
 
 All runs use rumur 2025.02.02 on the build machine, on the models of commit
-78d1483, with 4 threads for a passing run. The times are those of the verifier
-alone, and the whole ``make model`` took 35 minutes 36 seconds, 15 minutes of
-it in the three runs that reach the 5-minute limit. Two runs are cut down to
+97fbb74, with 4 threads for a passing run. The times are those of the verifier
+alone. The whole ``make model`` at 97fbb74 took 35 minutes 36 seconds, 15
+minutes of it in three runs that then reached the 5-minute limit and now run
+at one doorbell a slot (below). Two runs are cut down to
 stay within that limit. ``pipeline-reuse`` runs with two contexts, because
 with three its liveness check ran past the limit after 3.7 million states.
 ``messages-3-slots`` runs with one doorbell a slot, because with two its
@@ -467,41 +468,50 @@ repeats the case on the RTL, the table names it. The slowest runs are
        the card's data phase. The bench runs are ``execute_response_read``,
        ``execute_response_write``, test=errors and test=data_error_states.
 
-Four runs no longer find their counterexample, and ``make model`` fails on
-them. While a single-task CMD48 is wanted, the hold is up from every phase
-end, so the next execute is held whether or not the CMD48 is loaded at that
-phase end, a command still holds the channel, a context still drains or the
-queue has been through a recovery. Only an execute committed before the
-acceptance can go first, and a whole-queue discard leaves no task eligible.
-The three runs that reach the limit were also run by hand with 4 threads
-and one doorbell a slot, and at that size each search ends with no error.
+Four runs gave a counterexample before the execute hold and now pass. While
+a single-task CMD48 is wanted, the hold is up from every phase end, so the
+next execute is held whether or not the CMD48 is loaded at that phase end, a
+command still holds the channel, a context still drains or the queue has been
+through a recovery. Only an execute committed before the acceptance can go
+first, and a whole-queue discard leaves no task eligible. With the models of
+97fbb74 these runs reached the 5-minute limit at two doorbells a slot, or
+ended with no error where a counterexample was expected, so ``make model``
+now runs them as passing runs at one doorbell a slot. The figures are from
+those four targets alone, run at the commit that changed their size, on the
+same model sources.
 
 .. list-table::
    :header-rows: 1
 
    * - run (rule cleared, size)
-     - case
-     - ``make model``, 1 thread
-     - by hand, 4 threads, 1 doorbell a slot
+     - case it used to show
+     - states
+     - time
+     - result
    * - ``messages-count-through-recovery``
        (``DIRECT_COMMAND_RESTARTS_COUNT``, 3 slots, 1 doorbell a slot)
      - one execute before a failed phase and one after the exit
-     - no error, search ended, 6,048,856 states, 148 s
-     - not needed, the search ended
-   * - ``messages-without-phase-end-cmd48`` (``CMD48_AT_PHASE_END``, 3 slots)
+     - 6,048,856
+     - 75 s
+     - passed
+   * - ``messages-without-phase-end-cmd48`` (``CMD48_AT_PHASE_END``, 3
+       slots, 1 doorbell a slot)
      - no CMD48 loaded at a phase end (``discard_load``)
-     - no error in 19.66 million states, stopped at 5 minutes
-     - no error, 6,065,584 states, 81 s
+     - 6,065,584
+     - 77 s
+     - passed
    * - ``messages-without-command-timing`` (``COMMAND_ENDS_WITHIN_PHASE``, 3
-       slots)
+       slots, 1 doorbell a slot)
      - a pair that outlasts a data phase (``discard_behind_pair``)
-     - no error in 20.09 million states, stopped at 5 minutes
-     - no error, 7,480,756 states, 111 s
+     - 7,480,756
+     - 105 s
+     - passed
    * - ``messages-without-drain-rule`` (``CMD48_GOES_WHILE_DRAINING``, 3
        slots, 3 contexts, 1 doorbell a slot)
      - a CMD48 that waits for a drain, DR-20 (``discard_drain``)
-     - no error in 15.35 million states, stopped at 5 minutes
-     - no error, 16,447,088 states, 283 s
+     - 16,447,088
+     - 282 s
+     - passed
 
 What the models leave out
 -------------------------

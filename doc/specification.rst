@@ -527,25 +527,25 @@ that a discarded task never executes, that no two data phases overlap, that
 every task ends and that the completion status matches the card's. Their
 scope and what they leave out are in the Monal-CQE protocol models.
 
-The models take the RTL's rules. A CMD48 is loaded at a data phase end, or
-with nothing in the pipeline, and the commit is held while it loads. It does
-not wait for a discarded staged context, whose slot ends at the later of the
-CMD48 and the drain. A QUEUED write that is not yet ready is staged whenever
-two contexts are free and fewer than ``NUM_CONTEXTS`` - 2 are staged, with no
-execute offered in that cycle. CMD48s go lowest slot first, and a due CMD13 or
-a new CMD44 goes first as the poll timer decides. A failed data phase puts
-the queue into recovery, a failed CMD44 response is still followed by CMD45,
-and no task is eligible while an older ready task waits for a context. They
-check that at most one execute goes ahead of a waiting CMD48, counted from
-the acceptance or from software's last direct command. Counted from the
-acceptance alone, the message model finds two executes ahead of a CMD48 that
-waits through a recovery, one before the failed phase and one after the
-exit, which the Monal-CQE interface states in its section Discards. The
-results of ``make model`` on the models of commit 2dff439 are in the
-Monal-CQE protocol models, section Results. The message model's
-counterexample with the timing rule cleared became the bench run
-``discard_behind_pair``, which fails on the RTL, and a second one became
-``discard_during_poll`` (part of the run ``discard_load``), which passes.
+The models take the RTL's rules. A whole-queue CMD48 is loaded at a data
+phase end, or with nothing in the pipeline, and the commit is held while it
+loads. A single-task CMD48 is loaded at a phase end, with no data phase
+outstanding or behind a held execute, and an execute committed while one is
+wanted is held at the card side. No CMD48 waits for a discarded staged
+context, whose slot ends at the later of the CMD48 and the drain. A QUEUED
+write that is not yet ready is staged whenever two contexts are free and
+fewer than ``NUM_CONTEXTS`` - 2 are staged, with no execute offered in that
+cycle. CMD48s go lowest slot first, and a due CMD13 or a new CMD44 goes
+first as the poll timer decides. A failed data phase puts the queue into
+recovery, a failed CMD44 response is still followed by CMD45, and no task is
+eligible while an older ready task waits for a context. They check that at
+most one execute goes ahead of a waiting CMD48, counted from the acceptance
+or from software's last direct command. Counted from the acceptance alone,
+the message model at three slots finds no case either, also through a
+recovery. The results of
+``make model`` are in the Monal-CQE protocol models, section Results.
+Without the hold the message model finds two executes ahead of a waiting
+single-task CMD48, the case of the bench run ``discard_behind_pair``.
 
 Clocks and crossings
 --------------------

@@ -36,18 +36,23 @@ $(eval $(call model_run,pipeline-reuse,pipeline,$(call model_size,DOORBELL_LIMIT
 # The queue's CMD48 load rule keeps a CMD48 off a data phase by itself
 $(eval $(call model_run,messages-without-dat-idle,messages,$(call model_without,CMD48_WAITS_FOR_DAT_IDLE),))
 
-# Counted from the acceptance alone, a discard that waits through a recovery
-# sees one execute before the failed phase and one after the exit
-$(eval $(call model_run,messages-count-through-recovery,messages,$(call model_without,DIRECT_COMMAND_RESTARTS_COUNT);$(call model_size,SLOT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),two executes ahead of a waiting CMD48))
+# Counted from the acceptance alone, also through a recovery, no discard sees
+# two executes ahead of its CMD48: the hold keeps back the execute committed
+# after the exit, and a whole-queue discard leaves no other task eligible
+$(eval $(call model_run,messages-count-through-recovery,messages,$(call model_without,DIRECT_COMMAND_RESTARTS_COUNT);$(call model_size,SLOT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),))
+
+# With the execute hold, the CMD48 load at a phase end, the command timing and
+# the drain rule are no longer needed for the promise of one execute: cleared,
+# each still passes (one doorbell a slot, to stay within the time limit)
+$(eval $(call model_run,messages-without-phase-end-cmd48,messages,$(call model_without,CMD48_AT_PHASE_END);$(call model_size,SLOT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),))
+$(eval $(call model_run,messages-without-command-timing,messages,$(call model_without,COMMAND_ENDS_WITHIN_PHASE);$(call model_size,SLOT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),))
+$(eval $(call model_run,messages-without-drain-rule,messages,$(call model_without,CMD48_GOES_WHILE_DRAINING);$(call model_size,SLOT_COUNT,3);$(call model_size,CONTEXT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),))
 
 # Each design rule cleared must bring back its counterexample
-$(eval $(call model_run,messages-without-phase-end-cmd48,messages,$(call model_without,CMD48_AT_PHASE_END);$(call model_size,SLOT_COUNT,3),two executes ahead of a waiting CMD48))
-$(eval $(call model_run,messages-without-command-timing,messages,$(call model_without,COMMAND_ENDS_WITHIN_PHASE);$(call model_size,SLOT_COUNT,3),two executes ahead of a waiting CMD48))
 $(eval $(call model_run,messages-without-whole-wait,messages,$(call model_without,WHOLE_CMD48_WAITS_FOR_EXECUTE),execute for a task that the card has not made ready))
 $(eval $(call model_run,messages-without-started-pair,messages,$(call model_without,STARTED_PAIR_DISCARDED_BY_CMD48),a free or done slot has no task on the card))
 $(eval $(call model_run,messages-without-back-to-back,messages,$(call model_without,PAIR_BACK_TO_BACK),command between CMD44 and CMD45))
 $(eval $(call model_run,messages-without-staging-rule,messages,$(call model_without,STAGING_LEAVES_ONE_FREE),liveness property "every task ends" violated))
-$(eval $(call model_run,messages-without-drain-rule,messages,$(call model_without,CMD48_GOES_WHILE_DRAINING);$(call model_size,SLOT_COUNT,3);$(call model_size,CONTEXT_COUNT,3);$(call model_size,DOORBELL_LIMIT,1),two executes ahead of a waiting CMD48))
 $(eval $(call model_run,messages-without-failed-pair-rule,messages,$(call model_without,PAIR_AFTER_FAILED_CMD44),command between CMD44 and CMD45))
 $(eval $(call model_run,messages-without-recovery,messages,$(call model_without,RECOVERY_AFTER_FAILED_PHASE),while the card is still in a data phase))
 $(eval $(call model_run,messages-without-hold-phase-rule,messages,$(call model_without,HOLD_WAITS_FOR_PHASE_END),liveness property "every task ends" violated))
