@@ -41,6 +41,151 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
+# Late gated groups
+# Balancing works on placement estimates, and a clock gate's branch can come out of the route well behind the rest
+# of its clock (run 23's route at the slow corner: core_clk registers mostly at 1.95 to 2.25 ns, but the 41
+# registers behind u_queue.u_command_gate at 2.65 to 2.69 ns, with those of u_wdata_gate and of a u_low_gate copy
+# close behind, all three gates on one leaf buffer of their gate tap's tree that reached them over up to 400 um of
+# wire). Lifting every other register towards such a group took 3,566 clock buffers in that run's first ECO round
+# and still left the spread at 0.76 ns. A gate whose registers all arrive more than late_gate_lag after the median
+# register of its clock moves its clock pin from its leaf buffer's output to that buffer's input net, which takes
+# the buffer and its wire out of the branch. The move is made only where the leaf is a buffer, its input net stays
+# within the fanout limit, and the gate's enable and the inputs of the registers behind it keep at least
+# -eco_setup_margin of setup slack once the gain (the arrival at the gate's clock pin less that at the buffer's
+# input) is taken off; the round's setup repair closes what is left, as it closes other misses of that size.
+# Registers behind a moved gate are then counted at their arrival less the gain for the SRAM trims, the useful skew
+# trims and the lifts below, and take no trim or lift in the round. A later round can move the gate again.
+set late_gate_lag 0.3
+set eco_setup_margin 0.05
+set late_gate_most 8
+proc gate_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+proc sta_pin {inst pin_name} {
+  set pin [get_pins -quiet [$inst getName]/$pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/$pin_name]
+  }
+  return $pin
+}
+set clock_arrivals [dict create]
+foreach entry $register_arrivals {
+  lassign $entry pin clock arrival
+  dict lappend clock_arrivals $clock $arrival
+}
+set median [dict create]
+dict for {clock arrivals} $clock_arrivals {
+  set sorted [lsort -real $arrivals]
+  dict set median $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set gate_candidates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [sta_pin $inst CLK]
+  set clocks [get_property $clock_pin clocks]
+  if {![llength $clocks]} {
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set registers [gate_registers $inst]
+  if {![llength $registers] || [lsearch -glob [lmap register $registers {[$register getMaster] getName}] sg13g2_slgcp*] >= 0} {
+    continue
+  }
+  set earliest ""
+  set setup_room [get_property [sta_pin $inst GATE] slack_max]
+  foreach register $registers {
+    set arrival [get_property [sta_pin $register CLK] arrival_max_rise]
+    set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+    foreach iterm [$register getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+        continue
+      }
+      set slack [get_property [sta_pin $register [[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "INF" && $slack ne ""} {
+        set setup_room [expr {min($setup_room, $slack)}]
+      }
+    }
+  }
+  if {$earliest - [dict get $median $clock] > $late_gate_lag} {
+    lappend gate_candidates [list $inst $clock $registers $earliest $setup_room]
+  }
+}
+set gate_moves {}
+set moved_registers [dict create]
+foreach candidate [lsort -real -decreasing -index 3 $gate_candidates] {
+  lassign $candidate inst clock registers earliest setup_room
+  if {[llength $gate_moves] >= $late_gate_most} {
+    break
+  }
+  set leaf_output ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_output $iterm
+    }
+  }
+  if {$leaf_output eq "" || ![string match sg13g2_buf_* [[[$leaf_output getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$leaf_output getInst]
+  set upper [[$leaf findITerm A] getNet]
+  if {[llength [$upper getITerms]] > $fanout_limit} {
+    continue
+  }
+  set gain [expr {[get_property [sta_pin $inst CLK] arrival_max_rise] - [get_property [sta_pin $leaf A] arrival_max_rise]}]
+  if {$setup_room - $gain < -$eco_setup_margin} {
+    puts [format "ECO: %s stays on %s: %.3f ns of setup room for a gain of %.3f ns" [$inst getName] [$leaf getName] $setup_room $gain]
+    continue
+  }
+  puts [format "ECO: %s, registers from %.3f ns, to move off %s: %.3f ns of setup room, %.3f ns of gain" [$inst getName] \
+    $earliest [$leaf getName] $setup_room $gain]
+  lappend gate_moves [list $inst $upper $leaf $gain]
+  foreach register $registers {
+    dict set moved_registers [$register getName] $gain
+  }
+}
+# Registers' arrivals as the moves should leave them
+set predicted_latest [dict create]
+foreach entry $register_arrivals {
+  lassign $entry pin clock arrival
+  set name [[sta::sta_to_db_inst [$pin instance]] getName]
+  if {[dict exists $moved_registers $name]} {
+    set arrival [expr {$arrival - [dict get $moved_registers $name]}]
+  }
+  if {![dict exists $predicted_latest $clock] || $arrival > [dict get $predicted_latest $clock]} {
+    dict set predicted_latest $clock $arrival
+  }
+}
+if {[llength $gate_moves]} {
+  puts "ECO: latest registers after the gate moves, as predicted: $predicted_latest"
+}
+
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -62,6 +207,7 @@ foreach entry $macro_clock_pins {
   if {![dict exists $worst_lead $clock] || $lead > [dict get $worst_lead $clock]} {
     dict set worst_lead $clock $lead
   }
+  set lead [expr {[dict get $predicted_latest $clock] - [get_property $pin arrival_max_rise]}]
   if {$lead > $eco_lead_limit} {
     lappend trims [list $inst $name $pin [expr {max(1, round(($lead - $eco_lead_aim) / $eco_lead_step))}] $lead]
   }
@@ -116,7 +262,10 @@ foreach end $late_ends {
     continue
   }
   set clock_pin [lindex $clock_pin 0 0]
-  set room [expr {[dict get $register_latest [get_name [lindex [get_property $clock_pin clocks] 0]]] - [get_property $clock_pin arrival_max_rise]}]
+  if {[dict exists $moved_registers [$inst getName]]} {
+    continue
+  }
+  set room [expr {[dict get $predicted_latest [get_name [lindex [get_property $clock_pin clocks] 0]]] - [get_property $clock_pin arrival_max_rise]}]
   # The launched paths only need to stay met, since the round's setup repair that follows works on them as on any
   # other path. At run 18's eco_3, u_queue.chosen_slot[1] missed by 0.047 ns with 0.169 ns on the paths that it
   # launches, and a launched margin of 0.05 ns left no room for one buffer of 0.125 ns.
@@ -152,12 +301,15 @@ set spread_aim 0.55
 set lifts 0
 foreach entry $register_arrivals {
   lassign $entry clock_pin clock arrival
-  set latest [dict get $register_latest $clock]
+  set latest [dict get $predicted_latest $clock]
   if {$latest - $arrival <= $spread_aim} {
     continue
   }
   set register [$clock_pin instance]
   set inst [sta::sta_to_db_inst $register]
+  if {[dict exists $moved_registers [$inst getName]]} {
+    continue
+  }
   if {[dict exists $skew_trimmed [get_full_name $register]] || [string match sg13g2_slgcp* [[$inst getMaster] getName]] ||
       [get_property $clock_pin lib_pin_name] ne "CLK"} {
     continue
@@ -301,10 +453,10 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 set antennas [check_antennas]
-set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f core_spread %.3f card_spread %.3f trims %d skew_trims %d lifts %d splits %d cap_splits %d leaf_moves %d" \
+set figures [format "round %d input %s setup_wns %.3f setup_tns %.3f hold_wns %.3f electrical %d antennas %d core_lead %.3f card_lead %.3f core_spread %.3f card_spread %.3f trims %d skew_trims %d lifts %d splits %d cap_splits %d leaf_moves %d gate_moves %d" \
   $round $::env(ECO_INPUT) $setup_wns $setup_tns $hold_wns $electrical $antennas \
   [dict get $worst_lead core_clk] [dict get $worst_lead card_clk] [dict get $spread core_clk] [dict get $spread card_clk] \
-  [llength $trims] [dict size $skew_trims] $lifts [dict size $splits] [dict size $cap_splits] [llength $leaf_moves]]
+  [llength $trims] [dict size $skew_trims] $lifts [dict size $splits] [dict size $cap_splits] [llength $leaf_moves] [llength $gate_moves]]
 puts "ECO $figures"
 set previous {}
 if {[file exists $out/reports/eco_rounds.txt]} {
@@ -320,7 +472,7 @@ if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY)} {
   exit
 }
 if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $antennas == 0 && ![llength $trims] && ![llength $leaf_moves] &&
-    !$lifts} {
+    !$lifts && ![llength $gate_moves]} {
   puts "ECO: $::env(ECO_INPUT) needs no repair"
   exit
 }
@@ -400,6 +552,15 @@ foreach trim $trims {
   puts [format "ECO: %s/%s %.3f ns ahead, %d buffers" [$inst getName] $name $lead $count]
 }
 
+# Gate moves
+foreach move $gate_moves {
+  lassign $move inst upper leaf gain
+  set clock_iterm [$inst findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $upper
+  puts [format "ECO: %s moved from the output of %s to %s, %.3f ns earlier" [$inst getName] [$leaf getName] [$upper getName] $gain]
+}
+
 # Useful skew trims, one chain for the registers of a leaf that take the same count
 set skew_index 0
 dict for {key members} $skew_trims {
@@ -458,7 +619,6 @@ dict for {net pins} $splits {
   incr split_index
 }
 
-set eco_setup_margin 0.05
 set axi_arrival [at_mean_arrival core_clk]
 set_input_delay {*}$axi_arrival -max $axi_repair_input_delay $axi_inputs
 set_output_delay {*}$axi_arrival -max $axi_repair_output_delay $axi_outputs
