@@ -254,3 +254,13 @@ Monal-CQE runs
      - 0 (KLayout deck), LVS clean
      - 33,671 placed, 38,699 after the tree, repairs and ECO
      - 52.2 / 61.7%
+   * - r23, make signoff from an empty build, execute hold and reset flush repairs
+     - 73767e7 (runs/r23_discards_and_reset_flush.rst)
+     - routed, ECO (5 rounds and a measurement), GDS; both revisions pass every sign-off check but record (figures changed); the project's clock tree check fails (core_clk skew 0.7248 ns against 0.6)
+     - +0.031 ns / 0 ns (flow's final report, slow)
+     - met (+8.594 ns)
+     - +0.228 / +0.079 ns
+     - 0
+     - 0 (KLayout deck), LVS clean
+     - 33,951 placed, 40,769 after the tree, repairs and ECO
+     - 52.3 / 62.7%
