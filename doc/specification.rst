@@ -1044,6 +1044,22 @@ buffers in front of its clock pin, as many as bring it within 0.55 ns and as
 the paths that it launches and its hold allow. The spread is one of each
 round's figures and counts in the choice of the ECO's result.
 
+A gated branch can also come out of the route far behind the rest of its
+clock, since the balancing read it on estimates. In run 23 the 41 registers
+behind ``u_queue.u_command_gate`` came at 2.65 to 2.69 ns at the slow corner,
+against 1.95 to 2.25 ns for most ``core_clk`` registers: that gate and two
+others hung on one leaf of their gate tap's tree, which reached them over up
+to 400 um of wire. Lifting the other registers to such a group takes thousands
+of buffers and did not bring the spread under 0.6 ns. So before the lifts,
+each round takes every clock gate whose registers all arrive more than 0.3 ns
+after the median register of its clock, latest first and at most eight, and
+moves the gate's clock pin from its leaf buffer's output to that buffer's
+input net, which takes one buffer and its wire out of the branch. A gate
+moves only where the net keeps within the fanout limit and its enable and the
+inputs of its registers keep at least -0.05 ns of setup slack once the gain
+is taken off; the round's setup repair closes the rest. The lifts and trims
+of that round then count the moved registers at their arrival less the gain.
+
 Before the clock gates move to their registers, a gate whose registers stand
 in groups far apart is copied. Its loads are cut at the widest gap along the
 longer side of their box, and while that gap is over 250 um with at least

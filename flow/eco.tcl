@@ -524,6 +524,31 @@ foreach {layer adjustment} $route_adjustment {
 remove_fillers
 global_route -start_incremental
 
+# Gate moves
+# They are made on the database ahead of the placement estimate, which then covers the nets that they change; a
+# pin moved after it leaves those nets marked for estimation, and the next buffer insertion stops on them (EST-0104,
+# in run 24's second round). A leaf buffer left with no load goes, with its net.
+set moved_nets {}
+foreach move $gate_moves {
+  lassign $move inst upper leaf gain
+  set clock_iterm [$inst findITerm CLK]
+  set lower [$clock_iterm getNet]
+  set leaf_name [$leaf getName]
+  $clock_iterm disconnect
+  $clock_iterm connect $upper
+  lappend moved_nets [$upper getName]
+  if {[llength [$lower getITerms]] <= 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $lower
+    puts [format "ECO: %s moved from the output of %s to %s, %.3f ns earlier; %s removed" [$inst getName] $leaf_name \
+      [$upper getName] $gain $leaf_name]
+  } else {
+    lappend moved_nets [$lower getName]
+    puts [format "ECO: %s moved from the output of %s to %s, %.3f ns earlier" [$inst getName] $leaf_name \
+      [$upper getName] $gain]
+  }
+}
+
 # Parasitics for the repairs
 # The placement estimate comes first and the extraction then replaces it on every net. A net that a repair changes
 # (a buffer's two halves, a swapped or moved pin) loses its extracted parasitics, and the resizer estimates it
@@ -534,6 +559,16 @@ global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_INPUT)_$corner.spef
+}
+# The extraction knows the moved gates' nets with their old pins, so those nets take the estimate again
+foreach name [lsort -unique $moved_nets] {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net ne ""} {
+    est::estimate_parasitic_net $net
+  }
 }
 
 # SRAM clock trims
@@ -550,15 +585,6 @@ foreach trim $trims {
     [[$inst findITerm $name] getNet] setSigType CLOCK
   }
   puts [format "ECO: %s/%s %.3f ns ahead, %d buffers" [$inst getName] $name $lead $count]
-}
-
-# Gate moves
-foreach move $gate_moves {
-  lassign $move inst upper leaf gain
-  set clock_iterm [$inst findITerm CLK]
-  $clock_iterm disconnect
-  $clock_iterm connect $upper
-  puts [format "ECO: %s moved from the output of %s to %s, %.3f ns earlier" [$inst getName] [$leaf getName] [$upper getName] $gain]
 }
 
 # Useful skew trims, one chain for the registers of a leaf that take the same count
