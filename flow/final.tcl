@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/settings_clock.tcl
 source flow/settings_route.tcl
-read_db $out/eco.odb
+read_db $out/antennas.odb
 source $rc_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -35,7 +35,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn global_place place stitch cts repair repair_shift global_route route eco final gds layout views power-sources flow-ci flow-early flow-check flow-check-bad
+.PHONY: synth floorplan scan pdn global_place place stitch cts repair repair_shift global_route route eco antennas final gds layout views power-sources flow-ci flow-early flow-check flow-check-bad
 
 synth:
 	$(call flow_stage,synth,$(FLOW_RTL) flow/synth.tcl flow/abc.script flow/cell_map.v flow/mux_map.v $(FLOW_SETTINGS),$(FLOW_DIR)/synth.v,yosys -c flow/synth.tcl)
@@ -87,8 +87,13 @@ eco: route
 	$(call flow_stage,eco,$(FLOW_DIR)/route.odb flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/split_fanout.tcl $(FLOW_SDC) $(ROUTE_SETTINGS),$(FLOW_DIR)/eco.odb,bash flow/eco_rounds.sh)
 endif
 
-final: eco
-	$(call flow_stage,final,$(FLOW_DIR)/eco.odb flow/final.tcl flow/report.tcl $(FLOW_SDC) $(ROUTE_SETTINGS),$(FLOW_DIR)/final.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
+# Antenna finish on the ECO's result: a net that still breaks the antenna rule loses its diodes and its violating
+# buffer takes the next larger size (flow/antennas.tcl); a layout with no violation passes through unchanged
+antennas: eco
+	$(call flow_stage,antennas,$(FLOW_DIR)/eco.odb flow/antennas.tcl $(ROUTE_SETTINGS),$(FLOW_DIR)/antennas.odb,$(OPENROAD) flow/antennas.tcl)
+
+final: antennas
+	$(call flow_stage,final,$(FLOW_DIR)/antennas.odb flow/final.tcl flow/report.tcl $(FLOW_SDC) $(ROUTE_SETTINGS),$(FLOW_DIR)/final.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts
 # KLayout reads the LEFs that the technology file names from the DEF's folder, so the file is made there. The two
