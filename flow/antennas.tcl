@@ -96,6 +96,29 @@ while {[dict size $found] && $round < $antenna_finish_rounds} {
       puts "antennas: round $round, $net_name: $removed diodes removed, [$inst getName] from $master_name to $larger"
     }
   }
+  # The router's antenna repair names its diodes ANTENNA_1, ANTENNA_2 and so on, and in a new session it goes on
+  # from the number of diodes that the block holds (run 23's layout held ANTENNA_1 to ANTENNA_258, and its ECO's
+  # result ANTENNA_1 to ANTENNA_285). A name that is taken stops it: revision B's route of run 24 ended in a
+  # segmentation fault in its diode placement once nine diodes had gone here. So the diodes with the highest
+  # numbers take the names that came free.
+  set numbers [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $antenna_master && [regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      dict set numbers $number $inst
+    }
+  }
+  set count [dict size $numbers]
+  set gaps {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $numbers $number]} {
+      lappend gaps $number
+    }
+  }
+  set movers [lsort -integer [lmap number [dict keys $numbers] {expr {$number > $count ? $number : [continue]}}]]
+  foreach gap $gaps number $movers {
+    [dict get $numbers $number] rename "ANTENNA_$gap"
+  }
+  puts "antennas: [llength $gaps] diodes renamed, so that ANTENNA_1 to ANTENNA_$count are all taken"
   set locked {}
   foreach inst [$block getInsts] {
     if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
