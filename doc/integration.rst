@@ -51,9 +51,10 @@ asynchronous.
 
 Measured insertion delay from the clock port to the register and SRAM clock
 pins, with extracted parasitics and without derates, is given below for
-revision A (run 22, the project's clock tree check). The chip should balance
-its fabric to the mean, about 2.22 ns for ``core_clk`` at the slow corner
-(sign-off's clock check on run 22).
+revision A (run 24, the project's clock tree check). The chip should balance
+its fabric to the mean, 2.084 ns for ``core_clk`` at the slow corner (mean of
+the register clock pins' latencies that sign-off's timing run of run 24
+wrote).
 Revision B keeps revision A's tree, and its figures differ by a few
 picoseconds.
 
@@ -64,18 +65,18 @@ picoseconds.
      - ``core_clk`` earliest / latest
      - ``card_clk`` earliest / latest
    * - slow (1.08 V, 125 C)
-     - 1.989 / 2.448 ns
-     - 1.793 / 2.103 ns
+     - 1.931 / 2.405 ns
+     - 1.779 / 2.078 ns
    * - typical (1.20 V, 25 C)
-     - 1.279 / 1.581 ns
-     - 1.174 / 1.368 ns
+     - 1.266 / 1.601 ns
+     - 1.157 / 1.398 ns
    * - fast (1.32 V, -40 C)
-     - 0.866 / 1.078 ns
-     - 0.801 / 0.914 ns
+     - 0.865 / 1.095 ns
+     - 0.793 / 0.948 ns
 
-The spread of ``core_clk`` at the slow corner is 0.459 ns and that of
-``card_clk`` 0.310 ns, SRAM clock pins included (the project's clock tree
-check on run 22's revision A, both modes; revision B's reads the same).
+The spread of ``core_clk`` at the slow corner is 0.474 ns and that of
+``card_clk`` 0.299 ns, SRAM clock pins included (the project's clock tree
+check on run 24's revision A, both modes).
 
 The block gates its own clocks with sg13g2_slgcp_1 cells. The card's clock is
 gated in the PHY (see below).

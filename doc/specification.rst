@@ -1447,11 +1447,13 @@ clear.
 
    * - item
      - reason it is open
-   * - Setup at the slow corner is met by 0.053 ns in run 20 and by
-       0.033 ns in run 22 (``completion[29]`` to ``u_queue.eligible_any``);
-       in run 20 the one-cycle oldest-ready choice, ``u_queue.chosen_slot``
-       from ``discard_request``, was met by 0.057 ns. In run 22 the route's
-       extraction read -0.707 ns before the ECO's three rounds closed it.
+   * - Setup at the slow corner is met by 0.053 ns in run 20, by 0.033 ns
+       in run 22 (``completion[29]`` to ``u_queue.eligible_any``) and by
+       0.052 ns in run 24 (``u_queue.state[3]`` to
+       ``u_queue.chosen_slot[0]``, sign-off's slack check); in run 20 the
+       one-cycle oldest-ready choice, ``u_queue.chosen_slot`` from
+       ``discard_request``, was met by 0.057 ns. In run 24 the route's
+       extraction read -0.445 ns before the ECO's rounds closed it.
      - That path runs from ``borrow_stage`` through the 32-way request
        select, west to the age matrix and back east to ``chosen_slot``,
        about 1.2 mm of wire. The ECO closes it with useful-skew buffers at

@@ -20,16 +20,22 @@ port B traffic the corridor.
 
 ## Status
 
-The RTL at the current commit carries two repairs made after run 22, and
-no layout of it is signed off yet. Executes committed while a single-task
-CMD48 is wanted now wait at the card side, so that every pending
-single-task CMD48 goes first (before, two executes could pass a discard).
-A DMA context now counts no blocks after a card reset, so a read flush
-keeps its ring positions together (before, a block of an earlier read
-could reach the next read task). Run 23, `make signoff FLOW_THREADS=8`
-from a clean checkout of 73767e7 with an empty build folder, lays out
-both revisions of this RTL. The tables below are run 22's, on the RTL of
-c94161b, which lacks these two repairs.
+The RTL carries two repairs made after run 22 (runs/r23_discards_and_reset_flush.rst):
+executes committed while a single-task CMD48 is wanted wait at the card side,
+so that every pending single-task CMD48 goes first, and a DMA context counts
+no blocks after a card reset, so a read flush keeps its ring positions
+together. Run 23, `make signoff FLOW_THREADS=8` from a clean checkout of
+73767e7 with an empty build folder, laid out both revisions; both passed every
+sign-off check but record (figures changed), and both failed the project's
+clock tree check (`core_clk` skew 0.7248 ns against 0.6 ns) on gated branches
+that came out of the route late. Run 24 (runs/r24_late_gate_branches.rst)
+reuses run 23's database up to the route and runs the ECO, which now moves
+such a gate's clock pin up one level of its tree, a new antenna finish stage
+and everything after them, at f06caa8. On run 24 the project's checks pass 5
+of 5 on revision A and 5 of 5 plus the floorplan check on revision B
+(`core_clk` skew 0.474 ns); `signoff run --record` of both revisions on run
+24's build is under way and its result is not in this README yet. The tables
+below are still run 22's, on the RTL of c94161b, which lacks the two repairs.
 
 Both revisions of the RTL of c94161b were signed off on run 22 (see below).
 The RTL was repaired for seven faults found by driving the block at its
