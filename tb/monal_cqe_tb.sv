@@ -77,7 +77,14 @@ module monal_cqe_tb;
   cqe_reg_driver u_reg (.clk(core_clk), .rst_n(core_rst_n), .pin_rst_n(bench.core_rst_pin_n), .*);
   cqe_axi_memory u_memory (.clk(core_clk), .rst_n(core_rst_n), .*);
   cqe_axi_checker u_axi_checker (.clk(core_clk), .rst_n(core_rst_n), .pin_rst_n(bench.core_rst_pin_n), .*);
-  cqe_card_model u_card (.*);
+  // The card model follows the block's phy_rst_n, which a gate-level netlist starts at a random value, and the
+  // block's pins stay released until the first power-up (cqe_tb_if). Models see the resets as asserted from the
+  // start, so the card model is held in reset until the bench has first asserted card_rst_n at the pins: before
+  // that, the block's outputs are those of an unreset chip (seen in run 24's gate-level runs with random initial
+  // values, where the final netlist drove DAT at the first card_clk edge, 12.3 ns in, before any reset).
+  logic card_pins_reset_seen = 1'b0;
+  always @(negedge bench.card_rst_pin_n) card_pins_reset_seen <= 1'b1;
+  cqe_card_model u_card (.*, .phy_rst_n(phy_rst_n & card_pins_reset_seen));
 
   string test_name = "workload";
   string test_parts [$];
