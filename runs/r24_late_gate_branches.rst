@@ -71,4 +71,86 @@ no violation.
 Layout and sign-off at d5ac0a2
 ------------------------------
 
-@@RESULTS@@
+``make signoff FLOW_THREADS=8`` at f06caa8 in the same clone and build
+folder: every stage up to the ECO unchanged, then the antenna finish (315 s
+at d5ac0a2, the same work at f06caa8 with three diodes renamed), the final
+views and revision B's stages. The flow's final report of revision A:
+
+.. code-block:: text
+
+   setup core_clk slow: wns 0.052 ns, tns 0.000 ns, 9740 endpoints
+   setup card_clk slow: wns 8.600 ns, tns 0.000 ns, 2260 endpoints
+   setup axi inputs slow: 0.887 ns
+   setup axi outputs slow: 1.311 ns
+   hold slow: 0.213 ns
+   hold fast: 0.060 ns
+   cells 38902, of which buffers 9431
+   cell area 714714 um2, macro area 1057472 um2
+   utilization 61.8 %
+
+and of revision B: setup +0.052 ns, AXI inputs +0.137 ns and outputs +0.611
+ns against revision B's budgets, hold +0.213 ns slow and +0.060 ns fast,
+38,935 cells, 715,057 um2. Revision B's route found 14 antenna nets after its
+first pass, as in run 23, inserted 15 diodes and ended with none.
+
+Against run 23's ECO result the cell area fell from 742,338 to 714,714 um2
+and the cells from 40,769 to 38,902, with 144 lifts in place of 3,566.
+
+The project's clock tree check on revision A at the slow corner, both modes
+(typical and fast in brackets):
+
+.. code-block:: text
+
+   core_clk  4477 sinks  1.931 to 2.405 ns  skew 0.474 ns (0.335, 0.229)  SRAM lead 0.250 ns
+   card_clk   985 sinks  1.779 to 2.078 ns  skew 0.299 ns (0.240, 0.155)  SRAM lead 0.163 ns
+
+``make checks`` and ``make revb-checks`` in the same clone, on run 24's
+build: scan shift (8 chains: six ``core_clk`` chains of 744 or 745 flops, two
+``card_clk`` chains of 489 and 488, no mismatch), four-state simulation, clock
+tree, utilization (61.76%) and TopMetal2 pass on both revisions, 5 of 5 each,
+and revision B's floorplan check passes. Revision B's clock tree reads the
+same but for 0.001 ns at ``card_clk``'s latest sink and an SRAM lead of 0.240
+ns.
+
+The make run at f06caa8 was stopped in revision A's sign-off run, whose record
+comparison can only fail on a new layout; sign-off of both revisions is the
+``signoff run --record`` below, on the same build, and ``make checks`` and
+``make revb-checks`` ran on their own.
+
+Sign-off
+--------
+
+Gate-level simulation first failed. ``signoff run --record`` on run 24's
+build at f06caa8 passed every check up to ``gatesim``, which failed 12 of 24:
+each run on the final netlist failed at seed 3 of the random initial values,
+12.3 ns in, with "card: host drove DAT with 0x38f1 outside a write block".
+The bench keeps the reset pins released for the first 100 ns, so that a
+two-state simulator sees them fall, and the card model followed the
+netlist's random ``phy_rst_n``, ``phy_clk_en`` and DAT drive before any reset,
+although the models are meant to see the resets as asserted from the start.
+Commit ed4f658 holds the card model in reset until the bench has first
+asserted ``card_rst_n`` at the pins (``make signoff-bench``: 16 of 16, 84.93
+MB/s), and that run was stopped.
+
+At ed4f658, in a clone of its own, on run 24's build:
+
+.. code-block:: text
+
+   signoff run signoff/monal_cqe.toml -D flow=BUILD/flow -j 4 --record
+   SIGNOFF PASS monal_cqe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_dat_mbps=84.93 synth_cells=25331 die_area_um2=3.0163e+06 core_area_um2=2.8695e+06 cell_area_um2=7.1471e+05 wire_length_um=3.6704e+06 power_mw=40.606 period_ns=7.5 setup_slack_ns=0.052427 hold_slack_ns=0.080723 timed_endpoints=33128 exceptions=16 excepted_endpoints=10016 max_delays_ns=57.5
+
+   signoff run signoff/monal_cqe_revb.toml -D flow=BUILD/flow -D revb=BUILD/flow/revb -j 4 --record
+   SIGNOFF PASS monal_cqe_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: bench_dat_mbps=84.93 synth_cells=25331 die_area_um2=3.0163e+06 core_area_um2=2.8695e+06 cell_area_um2=7.1506e+05 wire_length_um=3.7081e+06 power_mw=40.64 period_ns=7.5 setup_slack_ns=0.052427 hold_slack_ns=0.080723 timed_endpoints=33128 exceptions=16 excepted_endpoints=10016 max_delays_ns=57.5 eco_cells_pct=0.046252
+
+From their reports: worst setup +0.052 ns (``u_queue.state[3]`` to
+``u_queue.chosen_slot[0]``), hold +0.081 ns at the fast corner, gate-level
+simulation 24 of 24, bench 16 of 16 (35.1 s of RTL simulation in revision
+A's run), coverage 99.24% of lines and 98.38% of branches, mutants 28 of 30
+and 19 of 20 (survivors 8, 15 and 94, 100 set aside), IR drop 0.113% (VSS),
+LVS 12 of 12, DRC clean, no antenna net, worst clock pin slew 137.05 ps at the
+typical corner (limit 150 ps). Revision B: frozen items unchanged, 5,442 of
+5,442 registers, 181 of 181 outputs and 3,584 of 3,584 macro inputs proved
+equal, 0.046% of cells added or moved. ``runs/signoff.csv`` holds both
+revisions' figures from these two runs.

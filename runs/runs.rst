@@ -264,3 +264,13 @@ Monal-CQE runs
      - 0 (KLayout deck), LVS clean
      - 33,951 placed, 40,769 after the tree, repairs and ECO
      - 52.3 / 62.7%
+   * - r24, the ECO's late gate moves and the antenna finish on run 23's route
+     - run 23's database to the route, f06caa8 from the ECO on, sign-off at ed4f658 (runs/r24_late_gate_branches.rst)
+     - ECO (3 rounds and a measurement), antenna finish, GDS; both revisions signed off (--record: SIGNOFF PASS, 29 and 30 checks); project's checks 5 of 5 on each
+     - +0.052 ns / 0 ns (sign-off, slow)
+     - met (+8.600 ns)
+     - +0.213 / +0.060 ns (flow); +0.081 ns in sign-off
+     - 0
+     - 0 (KLayout deck), LVS clean
+     - 33,951 placed, 38,902 after the tree, repairs, ECO and antenna finish
+     - 52.3 / 61.8%
